@@ -1,0 +1,305 @@
+Kufstein-GBX interface
+======================
+
+This document gives what is seen at the ports and registers of
+``kufstein_gbx``. Word formats, framing and the link's behaviour are in
+:doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north, middle
+     - core clock, 931 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north, middle
+     - core reset, active low
+   * - ``rx_word``
+     - in
+     - 67 × ``RX_LANES``
+     - ``core_clk``
+     - south
+     - receive words; lane l is ``rx_word[67l+66:67l]``
+   * - ``rx_valid``
+     - in
+     - ``RX_LANES``
+     - ``core_clk``
+     - south
+     - a new word stands on the lane's ``rx_word``
+   * - ``tx_word``
+     - out
+     - 536
+     - ``core_clk``
+     - north
+     - transmit words; lane j is ``tx_word[67j+66:67j]``
+   * - ``tx_req``
+     - in
+     - 8
+     - ``core_clk``
+     - north
+     - word request of each transmit lane
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 10 ns
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - west
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - west
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - west
+     - read data, valid while ``reg_ack`` is 1 for a read
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 10 ns
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in shift mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - ``scan_clk``
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``scan_clk``
+     - west
+     - chain outputs, 0 while ``scan_en`` is 0
+
+Pins stand in lane order from the west end of their edge, each lane's word
+bits followed by its ``rx_valid`` or ``tx_req``.
+
+Receive port
+------------
+
+A word is taken in each cycle in which the lane's ``rx_valid`` is 1. The
+lane rules are in :doc:`spec`: at most one word in any two consecutive
+cycles, evenly spaced. Words of lanes at or above N are ignored. While the
+core is in reset, and during the clear that follows a restart, words are
+ignored.
+
+Transmit port
+-------------
+
+A lane's ``tx_req`` asks for the next word. The word requested in cycle t
+stands on ``tx_word`` from cycle t+2 and stays there until the next requested
+word replaces it. ``tx_req`` may be 1 in at most one of any two consecutive
+cycles, and the active lanes' requests must stay within four words of one
+another. Lanes at or above M, and all lanes while the core is in reset or
+clearing, drive zero and ignore requests. After a restart each active lane
+starts with a sync word at its first request.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk``. A transfer is a request held until it
+is acknowledged.
+
+1. The master sets ``reg_req`` to 1 with ``reg_we``, ``reg_addr`` and, for a
+   write, ``reg_wdata``, and holds all of them until it sees ``reg_ack``.
+2. The port sets ``reg_ack`` to 1 for exactly one cycle. The transfer takes
+   place at the end of that cycle, and for a read ``reg_rdata`` is valid in
+   it.
+3. The master may drop ``reg_req`` or present the next request in the
+   following cycle.
+
+``reg_ack`` comes from a register and is never 1 in a cycle in which
+``reg_req`` is 0. While ``reg_rst_n`` or its synchronizer holds the port in
+reset, ``reg_ack`` is 0, no request is taken, and a request held across the
+reset is served as a new one after it. ``reg_rdata`` is zero outside a read
+acknowledge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Acknowledge, in ``reg_clk`` cycles after the request is first seen
+   * - register-domain read or write
+     - 1 to 2
+   * - settings write during a pending capture
+     - after the capture, within 16
+   * - core register read
+     - within 16; within 2 while the core is in reset
+   * - write to a core address, or any unmapped address
+     - 1 to 2; the write is ignored
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. Bits not named read as 0
+and are ignored on writes. An address not listed reads as 0.
+
+Register-domain registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - 31:16 ``0x4B47``, 15:8 ``RX_LANES``, 7:0 transmit lanes (8)
+     - ``0x4B47_1008``
+   * - ``0x004``
+     - ``CONTROL``
+     - RW
+     - 0 ``RESTART``: writing 1 requests a restart; reads 1 until the core
+       has captured the settings
+     - 0
+   * - ``0x008``
+     - ``LINK_CFG``
+     - RW
+     - 4:0 ``RX_LANES_ACTIVE`` (N), 9:8 ``RX_RATE`` (0: 6.25, 1: 10.3125,
+       2: 12.5 Gb/s, 3: invalid), 19:16 ``TX_LANES_ACTIVE`` (M)
+     - N = ``RX_LANES``, rate 2, M = 8
+   * - ``0x00C``
+     - ``FRAME_CFG``
+     - RW
+     - 3:0 ``LRX_LOG2``, 11:8 ``LTX_LOG2``, each 7 to 13
+     - 7 and 7
+   * - ``0x010``
+     - ``PORT_STATUS``
+     - RO
+     - 0 ``SETTINGS_VALID`` (the shadow is valid), 1 ``CAPTURE_PENDING``,
+       2 ``CORE_IN_RESET``
+     - 1
+
+Core registers
+~~~~~~~~~~~~~~
+
+These are read through the status handshake. All are read-only, and all but
+the applied settings clear at restart. While the core is in reset, a read of
+any address from ``0x100`` to ``0x1FF`` returns ``0x8000_0000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+   * - ``0x100``
+     - ``LINK_STATUS``
+     - 0 ``LINK_UP``, 1 ``SETTINGS_ERROR``, 2 ``ALIGN_ERROR``, 3
+       ``ALIGNED``, 4 ``TX_SKEW_ERROR``, 12:8 applied N, 19:16 applied M,
+       31 ``CORE_IN_RESET`` (0 when the core answers)
+   * - ``0x104``
+     - ``APPLIED_FRAME``
+     - 3:0 applied ``LRX_LOG2``, 11:8 applied ``LTX_LOG2``, 17:16 applied
+       ``RX_RATE``
+   * - ``0x108``
+     - ``LANE_LOCK``
+     - bit l: receive lane l is locked
+   * - ``0x10C``
+     - ``LANE_ALIGNED``
+     - bit l: receive lane l has shown its alignment word
+   * - ``0x110``
+     - ``ROW_LATENCY_MAX``
+     - 7:0 worst row latency in cycles since restart
+   * - ``0x140 + 4l``
+     - ``LANE_ERRORS[l]``
+     - 15:0 CRC32 mismatches, 23:16 words with illegal framing bits, each
+       saturating
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - settings write while a capture is pending
+     - the write waits for the capture, which takes the old value; the new
+       value applies at the next restart
+   * - ``RESTART`` written while a capture is pending
+     - the pending capture serves it; no second restart follows
+   * - ``RESTART`` written while the core is in reset
+     - the restart that follows the core reset serves it
+   * - core reset released during a settings write
+     - the core applies the value from before or after the write, never a
+       mix, because the settings bus is stable while its request is high
+   * - core register read while the core is in reset, or a core reset during
+     the read
+     - ``0x8000_0000`` is returned within the bound above
+   * - register-port reset during traffic
+     - traffic and applied settings are unchanged; the shadow reads its
+       defaults afterwards
+   * - register-port reset during a pending capture
+     - the capture is abandoned if the core has not taken it, or completes
+       in the core if it has; in both cases the core stays consistent and
+       the register side starts idle
+   * - two lanes of one SRAM deliver in one cycle
+     - the lower-numbered lane is written first
+   * - several transmit lanes reach a new slot number in one cycle
+     - they share one payload-or-skip choice
