@@ -1,0 +1,23 @@
+module gbx_sram_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_addr),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
