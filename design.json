@@ -19,35 +19,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.931, "target_ns": 0.931},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.931,
+      "target_ns": 0.931
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "kufstein_gbx_tb",
     "files": [
       "tb/gbx_tb_pkg.sv",
-      "tb/gbx_tb_reg_master.sv",
       "tb/gbx_tb_transmitter.sv",
       "tb/gbx_tb_receiver.sv",
+      "tb/gbx_tb_reg_master.sv",
       "tb/kufstein_gbx_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_6g25",
+      "+test=rate_10g3",
+      "+test=narrow",
+      "+test=back_to_back",
+      "+test=errors",
+      "+test=align_errors",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=settings"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gbx_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/kufstein_gbx.sdc"]
+    "sdc": [
+      "constraints/kufstein_gbx.sdc"
+    ]
   },
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Interlaken Protocol Definition"]}
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Interlaken Protocol Definition"
+    ]
+  }
 }
