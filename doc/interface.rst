@@ -150,8 +150,8 @@ Transmit port
 A lane's ``tx_req`` asks for the next word. The word requested in cycle t
 stands on ``tx_word`` from cycle t+2 and stays there until the next requested
 word replaces it. ``tx_req`` may be 1 in at most one of any two consecutive
-cycles, and the active lanes' requests must stay within four words of one
-another. Lanes at or above M, and all lanes while the core is in reset or
+cycles, and the active lanes' requests must come within one word period
+(three cycles) of one another, counted in words since the restart. Lanes at or above M, and all lanes while the core is in reset or
 clearing, drive zero and ignore requests. After a restart each active lane
 starts with a sync word at its first request.
 
@@ -170,10 +170,14 @@ is acknowledged.
    following cycle.
 
 ``reg_ack`` comes from a register and is never 1 in a cycle in which
-``reg_req`` is 0. While ``reg_rst_n`` or its synchronizer holds the port in
-reset, ``reg_ack`` is 0, no request is taken, and a request held across the
-reset is served as a new one after it. ``reg_rdata`` is zero outside a read
-acknowledge.
+``reg_req`` is 0. A write takes effect at the edge that raises ``reg_ack``.
+``reg_rdata`` is zero outside a read acknowledge.
+
+The port's reset synchronizer holds it in reset from the assertion of
+``reg_rst_n`` until two ``reg_clk`` edges after its release. From the first
+``reg_clk`` edge of that time, ``reg_ack`` and ``reg_rdata`` are 0 and no
+request is taken. A request held across the reset is served as a new one
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +186,7 @@ acknowledge.
      - Acknowledge, in ``reg_clk`` cycles after the request is first seen
    * - register-domain read or write
      - 1 to 2
-   * - settings write during a pending capture
+   * - ``LINK_CFG`` or ``FRAME_CFG`` write during a pending capture
      - after the capture, within 16
    * - core register read
      - within 16; within 2 while the core is in reset
@@ -210,12 +214,12 @@ Register-domain registers
      - ``ID``
      - RO
      - 31:16 ``0x4B47``, 15:8 ``RX_LANES``, 7:0 transmit lanes (8)
-     - ``0x4B47_1008``
+     - ``0x4B47_0C08``
    * - ``0x004``
      - ``CONTROL``
      - RW
      - 0 ``RESTART``: writing 1 requests a restart; reads 1 until the core
-       has captured the settings
+       has captured the settings, also while the core is in reset
      - 0
    * - ``0x008``
      - ``LINK_CFG``
@@ -231,16 +235,21 @@ Register-domain registers
    * - ``0x010``
      - ``PORT_STATUS``
      - RO
-     - 0 ``SETTINGS_VALID`` (the shadow is valid), 1 ``CAPTURE_PENDING``,
-       2 ``CORE_IN_RESET``
+     - 0 ``SETTINGS_VALID`` (the shadow is valid), 1 ``CAPTURE_PENDING``
+       (a capture has been requested from a running core and not yet
+       taken; 0 while the core is in reset), 2 ``CORE_IN_RESET``
      - 1
 
 Core registers
 ~~~~~~~~~~~~~~
 
 These are read through the status handshake. All are read-only, and all but
-the applied settings clear at restart. While the core is in reset, a read of
-any address from ``0x100`` to ``0x1FF`` returns ``0x8000_0000``.
+the applied settings clear at restart. A read returns ``0x8000_0000`` when
+the register side sees the core in reset at any time before the core's
+answer arrives, for any address from ``0x100`` to ``0x1FF``. ``ALIGNED`` and
+``LANE_ALIGNED`` keep their values after an alignment error until the next
+restart. With invalid settings, the applied fields show the values as
+captured, even where they lie out of range.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +291,8 @@ Where requests meet
    * - settings write while a capture is pending
      - the write waits for the capture, which takes the old value; the new
        value applies at the next restart
+   * - settings write while the core is in reset
+     - the write does not wait; the capture after the reset takes it
    * - ``RESTART`` written while a capture is pending
      - the pending capture serves it; no second restart follows
    * - ``RESTART`` written while the core is in reset

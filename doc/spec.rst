@@ -24,9 +24,10 @@ Parameters
      - Value
      - Meaning
    * - ``RX_LANES``
-     - 16
+     - 12
      - Receive lanes built. The active count N is a link setting from 4 to
-       ``RX_LANES``.
+       ``RX_LANES``. The value was set from the trial synthesis count (see
+       Size below).
    * - Transmit lanes
      - 8
      - Transmit lanes built. The active count M is a link setting from 2 to 8.
@@ -82,8 +83,8 @@ order with the data words.
        CRC32
      - yes
 
-A sync word is recognized only by all 64 payload bits. Skip and diagnostic
-words are recognized by bits 63:58 after descrambling.
+A sync word is recognized by all 64 payload bits, whatever its framing bits.
+Skip and diagnostic words are recognized by bits 63:58 after descrambling.
 
 Metaframe
 ~~~~~~~~~
@@ -114,8 +115,9 @@ including the sync and scrambler-state words, which are sent without being
 scrambled. A scrambler-state word carries the state that the scrambler had at
 the start of that word.
 
-After a restart, transmit lane j starts from the state
-``58'h3FF_FFFF_FFFF_FFF0 + j``.
+After a restart, transmit lane j holds the state
+``58'h3FF_FFFF_FFFF_FFF0 + j`` at the start of its first sync word, so its
+first scrambler-state word carries that state advanced by 64 steps.
 
 CRC32
 ~~~~~
@@ -161,10 +163,11 @@ Each receive lane is a pipeline of four stages.
    * - R1
      - inversion undone, word kind, metaframe position, lock
    * - R2
-     - descrambling, CRC32, removal of sync, scrambler-state, skip and
-       diagnostic words
+     - descrambling, removal of sync, scrambler-state, skip and diagnostic
+       words
    * - R3
-     - write holding register in front of the deskew buffer
+     - write holding register in front of the deskew buffer; the CRC32 and
+       the scrambler-state check read it in the next two cycles
 
 ``rx_valid`` may be asserted at most once in any two consecutive cycles of a
 lane. Successive words of a lane must also be evenly spaced: at a lane rate R
@@ -183,14 +186,20 @@ four such words in a row, or after three scrambler-state words in a row whose
 state differs from the descrambler's. A word at position 1 that is not a
 scrambler-state word counts as such a mismatch.
 
-The descrambler loads the state of every scrambler-state word it receives at
-position 1 and advances from it. A lane delivers payload only while locked
-and after it has loaded a state.
+The descrambler loads the state of a scrambler-state word at position 1
+while the lane is not locked or has not yet loaded a state, and advances
+from it. A locked lane that has a state keeps it and counts a mismatch
+instead, so that one corrupted scrambler-state word damages no other word. A
+lane delivers payload only while locked and after it has loaded a state.
+While the lane is framed, the words at positions 0 and 1 are always removed.
+A diagnostic word is removed wherever it stands from position 2 on, and its
+CRC32 is checked only at position L-1.
 
 CRC32 and header errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-At each diagnostic word the lane compares the received CRC32 with its own.
+At each diagnostic word at position L-1 the lane compares the received CRC32
+with its own.
 Each mismatch increments a 16-bit saturating count, and each word with
 illegal framing bits an 8-bit saturating count. Both counts clear at restart
 and never change the data.
@@ -281,8 +290,9 @@ Row latency
 A row is complete at the edge that writes its last word into an SRAM. Every
 word of a complete row is written into its transmit queue at most eight
 cycles after that edge. The status register ``ROW_LATENCY_MAX`` holds the
-worst row latency seen since the last restart, and the testbench checks the
-bound on every row.
+worst row latency seen since the last restart. An assertion in the read
+pointer checks the bound on every row, and the testbench checks the
+register at the end of each run.
 
 Transmit lanes
 --------------
@@ -292,8 +302,12 @@ framer, a scrambler, a CRC32 generator, disparity inversion, a two-word ready
 buffer and port registers at the north edge. ``tx_req`` is registered at its
 pin, and the word requested in cycle t is on ``tx_word`` from cycle t+2 until
 the next word replaces it. ``tx_req`` may be asserted at most once in any
-two consecutive cycles of a lane. The requests of the active lanes must stay
-within four words of one another.
+two consecutive cycles of a lane. The active lanes' requests must come within
+one word period (three cycles) of one another, as they do from serializers
+that share one PLL and word clock. With more request skew the data stays
+correct, but a lagging lane's storage also holds the rows already given to
+slots it has not reached, so the read pointer waits for credits and the row
+latency exceeds its bound (four words of skew gave up to 17 cycles).
 
 Payload slots
 ~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 module kufstein_gbx #(
-  parameter int RX_LANES = 16
+  parameter int RX_LANES = 12
 ) (
   input  logic                    core_clk,
   input  logic                    core_rst_n,
