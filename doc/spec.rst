@@ -307,7 +307,8 @@ one word period (three cycles) of one another, as they do from serializers
 that share one PLL and word clock. With more request skew the data stays
 correct, but a lagging lane's storage also holds the rows already given to
 slots it has not reached, so the read pointer waits for credits and the row
-latency exceeds its bound (four words of skew gave up to 17 cycles).
+latency exceeds its bound (three and four words of skew gave 9 to 13
+cycles).
 
 Payload slots
 ~~~~~~~~~~~~~
