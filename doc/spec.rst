@@ -435,3 +435,454 @@ A clock mux at each root selects ``scan_clk`` while ``scan_mode`` is 1. The
 two modes are func (``scan_mode`` 0, ``scan_en`` 0) and shift (``scan_mode``
 1, ``scan_en`` 1). ``scan_mode`` also holds the reset synchronizers'
 outputs inactive and opens every lane clock gate.
+
+Size
+----
+
+``RX_LANES`` may be 12 to 16, and was set to the value whose synthesized cell
+count comes nearest the planned 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RX_LANES``
+     - Cells
+     - Registers
+     - Run
+   * - 16
+     - 71,289
+     - 15,667
+     - trial synthesis, r01
+   * - 12
+     - 61,904
+     - 13,921
+     - p07
+
+A receive lane takes about 1,700 cells, so every value from 12 to 16 gives
+more than 50,000 and twelve is the nearest. At twelve lanes the block is 24%
+above the planned size. Run r01 traced the cells beyond the plan's estimate
+to three places. The
+control-flag banks of the deskew buffers take about 4,500 cells, because each
+of the 1,024 flag bits is a flop with a write enable and a share of a 128:1
+read mux. The transmit lanes store ten words each and ASAP7's flops have no
+enable, which costs about 840 cells of enable muxes a lane. The row-latency
+monitor takes about 360 cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area is the standard-cell area of the first scan netlist, with every
+flop counted at the area of its scan twin, plus the eight macros, divided by
+the starting utilization of 0.54. The die keeps the 1.6:1 aspect ratio with a
+2.16 um margin around the core, and the core is rounded to whole rows
+(0.27 um) and sites (0.054 um). The flow derives the outline from the netlist
+on every build until RTL freeze, when it is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - standard cells of the first scan netlist
+     - 10,624 um2
+     - run p07, outline step
+   * - macros
+     - 8 × 280.9 = 2,247 um2
+     - macro view, 8.36 × 33.6 um
+   * - core area
+     - (10,624 + 2,247) / 0.54 = 23,835 um2
+     -
+   * - core
+     - 196.61 × 121.23 um (449 rows)
+     - run p07
+   * - die
+     - 200.93 × 125.55 um
+     - run p07
+   * - utilization
+     - 54.1% at the floorplan, 56.0% after placement (11,102 um2 of cells)
+     - run p07
+
+Bands
+~~~~~
+
+The floorplan follows the data from south to north. The receive port
+registers stand along the south edge with the receive lanes above them in
+lane order, the macro row crosses the middle, and the read pointer and
+crossbar sit above the centre of the row. The transmit lanes and their port
+registers stand in lane order along the north edge. The register port and the
+scan logic sit at the west edge. The pins and the macro row are placed for
+this order, and no region or fence constrains the standard cells.
+
+Macro row
+~~~~~~~~~
+
+The eight macros stand in one row across the middle half of the core, as four
+pairs. In each pair the even macro is mirrored (MY) and the odd one is not
+(R0), so that the pin edges of both face one common pin channel. Pair k
+(macros 2k and 2k + 1) is centred at (4k + 10) / 32 of the core width, so the
+row spans 25% to 75% of it, and neighbouring pairs stand back to back 0.30 um
+apart. The row's lower edge lies a whole multiple of 2.16 um above the core
+edge. Both the row height and the M4 track pitch (0.048 um) divide 2.16 um,
+so the macro pins land on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+     - Lanes
+   * - 0
+     - 51.472, 45.360
+     - MY
+     - 0, 8
+   * - 1
+     - 67.392, 45.360
+     - R0
+     - 1, 9
+   * - 2
+     - 76.048, 45.360
+     - MY
+     - 2, 10
+   * - 3
+     - 91.968, 45.360
+     - R0
+     - 3, 11
+   * - 4
+     - 100.624, 45.360
+     - MY
+     - 4
+   * - 5
+     - 116.544, 45.360
+     - R0
+     - 5
+   * - 6
+     - 125.200, 45.360
+     - MY
+     - 6
+   * - 7
+     - 141.120, 45.360
+     - R0
+     - 7
+
+Positions are those of run p07's core. For N = 9 and N = 10, lanes 8 and 9
+move to macros 2 and 3 (see Deskew buffers). The pair positions were derived
+for sixteen receive lanes, where each pair stands midway between the lanes
+that its macros hold. At twelve lanes, lanes 8 to 11 lie east of their
+macros, and after placement the macros' address and data inputs still had
+207 ps of slack (run p07, an estimate on the typical-only SRAM view).
+
+Every macro has a 1 um halo. The pin channel of a pair is 7.56 um wide (the
+flow's 7.6 um, rounded to the 0.048 um grid). A soft blockage covers it
+between the halos, from 1 um below to 1 um above the row, so global placement
+leaves it free while the legalizer and repair can still place buffers, hold
+buffers and the tie cells of the write-mask pins there. Between pairs the
+halos overlap, so no cell stands there. The macros block M1 to M4, and
+signals and straps cross them on M5 and above.
+
+Signals route on M2 to M7 and clock nets on M4 to M7, with M1 used for cell
+pins. M8 and M9 carry only the supply.
+
+Pins
+~~~~
+
+Pins are spread evenly along each edge between 2 um margins and snapped to
+the tracks of their layer (0.048 um pitch on M4 and M5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Order
+     - Pins
+     - Spacing
+   * - south
+     - M5
+     - receive lanes 0 to 11 from the west end, each as ``rx_word[67l]`` to
+       ``rx_word[67l+66]`` followed by ``rx_valid[l]``
+     - 12 × 68 = 816
+     - 0.241 um
+   * - north
+     - M5
+     - transmit lanes 0 to 3, then ``core_clk`` and ``core_rst_n``, then
+       lanes 4 to 7, each lane as ``tx_word[67j]`` to ``tx_word[67j+66]``
+       followed by ``tx_req[j]``
+     - 8 × 68 + 2 = 546
+     - 0.361 um
+   * - west
+     - M4
+     - from the south end: ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+       ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       each bus from bit 0
+     - 116
+     - 1.048 um
+
+Each north and south pin has 200.93 - 4 = 196.93 um of edge to share, so the
+south edge gives a pin every 0.241 um (five M5 tracks) and the north edge
+every 0.361 um. The south pins would fit on 816 × 0.048 = 39.2 um at the
+track pitch, and sixteen lanes (1,088 pins) would still leave 0.181 um per
+pin. A receive lane spans 16.4 um of the south edge and a transmit lane
+24.5 um of the north edge.
+
+Power grid
+----------
+
+The grid runs from the rails to the block's supply pins on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - core mesh, also across the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - core mesh
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8, and 5.4 over the macros
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6, and 10.8 over the macros
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - supply pins, nine of VDD and nine of VSS
+
+The VDD and VSS straps of a layer are paired at the spacing of that layer
+(0.072 um on M5, 0.096 um on M6, 0.544 um on M7 and 2.0 um on M8 and M9).
+The V6 and V8 via arrays use cut pitches of 0.078 um and 0.114 um, because
+the default arrays break the spacing rules of those cuts. The macros connect
+where the core's M5 straps cross their M4 supply pins, and a grid of their
+own adds the M7 and M8 straps at half the core pitch, where the macro row
+draws most of the current.
+
+The macro grid covers each macro and its 1 um halo only, so the pin channels
+get no denser straps, and a core M7 strap crosses a pin channel only where it
+happens to fall clear of the halos. The grid generator trims each strap to the
+span between its outermost vias and cuts the macro grids where the halos of
+back-to-back pairs overlap. As built, the half-pitch M8 straps therefore stand
+in short pieces, some macros have no M8 strap of one net, and the generator
+reports one M8 channel without a VDD strap, in the pin channel of the
+easternmost pair. These macros reach M9 through the core mesh. This was read
+from the power grid step's log and the floorplan DEF, not from a recorded run.
+
+Static IR drop is limited to 2.5% of the supply on each rail (17.5 mV at the
+typical corner's 0.7 V). It is analysed at the typical corner with the
+workload's activity and 3 mW for each SRAM (24 mW in the macro row), with the
+supply fed over the block's M9 pins. The drop from the bumps to the M9 grid
+is the chip's share, because the drops of the two levels add. The IR drop
+has not been analysed yet.
+
+Clock tree and skew schedule
+----------------------------
+
+Each clock root is a clock mux (``u_core_clk_mux`` and ``u_reg_clk_mux``)
+that selects ``scan_clk`` while ``scan_mode`` is 1, and each mux drives one
+tree. The core tree has a clock gate at the root of every lane's subtree, one
+for each of the 12 receive and 8 transmit lanes. Its enable comes from the
+applied settings, and its test enable from ``scan_mode``. The register tree
+clocks the register port alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - insertion delay
+     - at most 350 ps
+   * - skew among sinks without a scheduled offset
+     - at most 80 ps
+   * - scheduled offset after routing
+     - within ±20 ps of the schedule
+   * - any scheduled offset
+     - at most 150 ps
+
+An offset is a group's clock arrival at SS less the mean arrival at the
+unscheduled sinks of ``core_clk``. The schedule, with a reason for each group,
+is kept in ``flow/skew_schedule.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Offset
+     - Reason
+   * - macro clocks
+     - ``rclk`` and ``wclk`` of the eight SRAMs
+     - about -60 ps
+     - hold on the macro inputs, and more of the cycle for the read access
+   * - crossbar register
+     - ``u_xbar.group_word`` (195 flops)
+     - 0
+     - the SRAM read into it had 425 ps of slack after placement (run p07,
+       an estimate)
+   * - transmit port registers
+     - ``tx_word`` and ``tx_req`` registers (544 flops)
+     - 0
+     - kept at 0 unless post-tree timing asks for an early offset
+
+The macro offset is driven by hold. Each macro has 80 inputs driven by logic
+(two 7-bit addresses, two enables and 64 data bits), 640 in all, besides its
+64 write-mask pins, which are tied high. The macro view asks 50 ps of hold (55
+ps with the derate of a typical-only view), and the hold uncertainty adds 8
+ps. At FF a scan flop's clock-to-output is about 40 ps (SDFHx1 at 20 ps clock
+slew and 1.44 fF, with the 0.95 early derate). With a common clock each of the
+640 inputs would fall about 23 ps short before its wire delay, and a BUFx2
+gives about 14 ps at FF, so each would need about two hold buffers. A macro
+clock 60 ps early turns that into about 37 ps of margin. It also starts the
+read access 60 ps earlier, and it takes 60 ps from the setup slack of the
+macro inputs, which had 207 ps after placement (run p07, an estimate).
+
+An early offset cannot be built with leaf buffers, since that would delay the
+other sinks instead and push them past the insertion limit. The macro clock
+pins are therefore disconnected before the tree is built and hung on the
+upper tree node whose arrival gives the planned offset. Late offsets, where
+timing asks for them, are built with delay buffers on the leaf nets after the
+tree.
+
+An early offset on the transmit port registers would help ``tx_word`` setup
+and cost output hold at FF. A register's clock-to-output there is about 40 ps,
+and ``tx_word`` must not change until 8 ps after the mean arrival. An offset
+of -30 ps leaves 40 - 8 - 30 = 2 ps before the output buffer's own delay, so
+-30 ps is the most the schedule may give these registers. Any port register
+with an offset is listed with its reason for sign-off.
+
+The tree has not been built in a recorded run yet, so none of these figures
+is measured.
+
+Timing budget
+-------------
+
+Setup and hold must be met at SS (0.63 V, 100 C) with 5% OCV in both modes,
+and hold also at FF. The constraints carry 28 ps of setup and 8 ps of hold
+uncertainty, 5% early and late derates on cells and nets, and 10% on the SRAM
+cells, whose view is typical only. Figures that rest on the SRAM view are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period of ``core_clk``
+     - 931
+   * - setup uncertainty
+     - 28
+   * - SDFHx1 clock-to-output (106 ps, derated by 5%)
+     - 111
+   * - SDFHx1 setup
+     - 33
+   * - left for logic and wire
+     - 759
+
+The flop figures are from the ASAP7 RVT SS Liberty at 40 ps clock and data
+slew and a 2.88 fF load. The plain DFFHQNx1 has 103 ps and 17 ps there, so
+the scan mux costs about 19 ps of every cycle. The worst placed path of run
+p07 used 815 ps of cell and wire delay, clock-to-output included, and kept
+49.8 ps of slack.
+
+Port budgets count from the mean clock arrival at the port registers, which
+is the sign-off command's reference, so the tree's insertion delay is not
+part of them. Chip integration must clock the PHYs to match, as
+:doc:`integration` states. Placed slacks are from run p07, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Use of the inside share
+     - Placed slack (ps)
+   * - ``rx_word``, ``rx_valid``
+     - 420
+     - 511
+     - 450 ps for the input buffer and wire to the R0 register, after setup
+       and uncertainty
+     - not recorded
+   * - ``tx_word``
+     - 605
+     - 326
+     - 187 ps for the output buffer and wire, after clock-to-output and
+       uncertainty
+     - +85
+   * - ``tx_req``
+     - 605
+     - 326
+     - 265 ps for the input buffer and wire to its register, after setup and
+       uncertainty
+     - +157
+   * - ``reg_*``, ``scan_*``
+     - 5,000
+     - 5,000
+     - on ``reg_clk`` or ``scan_clk``, the scan ports in shift mode only
+     -
+
+The SRAM read into the crossbar register has 931 - 28 - 240 - 33 = 630 ps
+for wire and three mux levels, with the 218 ps access time derated to 240 ps,
+and had 425 ps of slack after placement. The macro inputs need 50 ps of
+setup and had 207 ps of slack. Both figures are estimates, and both were taken with ideal
+clocks, before the -60 ps macro offset moves 60 ps from the second to the
+first.
+
+Test
+----
+
+Every flop is a scan flop (SDFHx of the same size and threshold), except the
+four flops of the two reset synchronizers, which have an asynchronous reset
+and no scan twin. The flops are swapped after the floorplan, and sixteen
+chains are stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run p07)
+   * - chains
+     - 16
+   * - flops per chain
+     - 869 or 870
+   * - lockup latches
+     - 7
+
+The chains take sixteen bands of equal flop count by height. Each runs east
+along the lower half of its band and back west along the upper half, so it
+starts and ends near the scan ports on the west edge. Within a chain the
+register tree's flops come first, so a chain passes between the trees at most
+once, through a negative-level lockup latch on the launching clock. No chain
+ends or changes trees on the first stage of a synchronizer, which must feed
+its second stage alone. Each ``scan_in`` port has its own buffer, and
+``scan_en`` drives every scan enable through a buffer tree.
+
+Each ``scan_out`` is the last flop of its chain ANDed with ``scan_en``, so
+func mode has no path to it and it stays 0. The lane clock gates take
+``scan_mode`` on their test enable, so every lane clock runs in shift mode,
+and ``scan_mode`` holds the reset synchronizers' outputs inactive. There is
+no capture mode. The scan chains have not been simulated yet.

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below
+came with a failing case, and the plan was changed as stated. A second
+reading of the plan and the requirements added findings 10 to 14. The last
+column names the test or run that covers each row; the testbench runs are
+listed in the testbench's own README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Output payload falls below the input at legal settings, so the deskew
+       buffers overflow. Sixteen lanes at 12.5 Gb/s into eight with Lrx 8192
+       and Ltx 128 carry 2.7775 words a cycle in against 2.7761 out. Ten
+       lanes at 10.3125 Gb/s into four have equal raw rates, so any far-end
+       offset overflows.
+     - high
+     - The receive lane rate is a link setting. Settings are valid only with
+       Ltx >= Lrx and M × 25.78125 >= N × rate × 1.0002; otherwise the link
+       stays down with a settings error.
+     - reference model occupancy test at the tightest legal settings;
+       testbench run ``settings``
+   * - 2
+     - The three-word queues fill during every transmit framing run, so the
+       pointer stalls and the eight-cycle bound fails once per transmit
+       metaframe. At 6.25 Gb/s with N = 16 and M = 4, a lane takes four
+       words of a row with three credits.
+     - high
+     - Each transmit lane has a five-word payload buffer ahead of its
+       framing mux, and credits cover the queue and the buffer (eight).
+     - testbench runs ``workload`` and ``slow_lane0_last``; reference model
+       latency test
+   * - 3
+     - Rows that complete less than six cycles apart miss the eight-cycle
+       bound when a write port used by two lanes delays the leading lane of a row at a write port that two lanes use.
+     - medium
+     - Fixed write priority for the lower lane of each pair and evenly
+       spaced receive words (see finding 12). The bound is checked on every
+       row.
+     - testbench run ``back_to_back``; ``ROW_LATENCY_MAX`` in every run
+   * - 4
+     - A register-port reset alone restarts the core with default settings,
+       because a toggle crossing returns to 0 while the core's copy is 1.
+     - high
+     - Every crossing is a four-phase level handshake with an idle reset
+       value, and the core acts only on a request that it has seen rise.
+     - testbench run ``reg_reset``
+   * - 5
+     - A status read during a core reset hangs the register port or returns
+       stale data.
+     - high
+     - The register side sees the core reset through its own synchronizer
+       and answers core-register reads itself with ``0x8000_0000``.
+     - testbench run ``core_reset``
+   * - 6
+     - The restart after a core reset captures the settings bus without a
+       handshake, so a concurrent write can apply a mixed value of N.
+     - medium
+     - Every restart uses the settings handshake, and the core requests the
+       settings itself after reset. Shadow writes wait while a capture is
+       pending.
+     - testbench run ``settings``
+   * - 7
+     - Static IR fed at point sources at assumed bumps exceeds 2.5%.
+     - medium
+     - IR is fed over the block's M9 supply pins, and the bump-to-grid drop
+       is the chip's share. The macro row gets denser M7 and M8 straps.
+     - sign-off ``ir`` check (not yet run)
+   * - 8
+     - The planned cell count forces RX_LANES to 12, where the sixteen-lane
+       workload cannot be built.
+     - medium
+     - The CRC32 takes 32 bits a cycle on both sides. The workload and the
+       throughput follow RX_LANES, which the first synthesis decides.
+     - trial synthesis count in ``runs/``
+   * - 9
+     - Early clock offsets cannot be built with leaf buffers within the
+       350 ps insertion limit.
+     - medium
+     - Macro clock pins, and any early port registers, hang on an upper tree
+       node chosen for the planned offset. Leaf buffers serve only late
+       offsets.
+     - post-tree latency report (not yet run)
+   * - 10
+     - Transmit lanes that choose skip or payload independently can put
+       different rows between two sync words, so a far-end receiver that
+       aligns by sync words joins words of different rows with every CRC32
+       good.
+     - high
+     - The payload-or-skip choice is made once per slot number for all M
+       lanes, and payload is chosen only when the whole next output row is
+       in the lanes' storage.
+     - the testbench receiver aligns by sync words in every run; run
+       ``tx_slots``
+   * - 11
+     - One bit error that turns a skip word into payload shifts a receive
+       lane by a row for good, with lock held and no alarm.
+     - medium
+     - At every sync word after alignment each lane's write count is
+       compared with lane 0's; a difference raises the alignment error.
+       Illegal framing bits damage one word only.
+     - testbench run ``errors``
+   * - 12
+     - The eight-cycle bound is missed in ordinary full-rate traffic when
+       lane 0 loses arbitration to lane 8, while the plan asserted it only
+       on rows that complete with the pointer idle.
+     - medium
+     - Fixed write priority makes the delay of lanes 0 to 7 constant, the
+       receive PHY must space words evenly, and the bound is checked on
+       every row.
+     - testbench runs ``workload`` and ``back_to_back``; reference model
+       latency test
+   * - 13
+     - Port budgets that count from the clock pin leave nothing of the
+       326 ps transmit budget once the tree's insertion delay is added, and
+       a matching port latency in the SDC hides the problem from sign-off.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers
+       (the sign-off command's reference). The integration notes give that
+       arrival to chip integration as a requirement on the PHY clocks.
+     - sign-off ``clocks`` and ``slack`` checks (not yet run)
+   * - 14
+     - A core reset shorter than a ``reg_clk`` period can be missed by the
+       register side while a status read is pending, and the port hangs.
+     - medium
+     - The register side's copy of the core reset is set asynchronously, so
+       any pulse is seen; the core ignores each request after reset until
+       it has seen it low.
+     - testbench run ``core_reset``
