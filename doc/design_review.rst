@@ -35,10 +35,14 @@ listed in the testbench's own README.
        metaframe. At 6.25 Gb/s with N = 16 and M = 4, a lane takes four
        words of a row with three credits.
      - high
-     - Each transmit lane has a five-word payload buffer ahead of its
-       framing mux, and credits cover the queue and the buffer (eight).
-     - testbench runs ``workload`` and ``slow_lane0_last``; reference model
-       latency test
+     - Each transmit lane has a payload buffer ahead of its framing mux,
+       and credits cover the queue and the buffer. The plan's five words
+       (eight credits) still gave 11 cycles at twelve lanes into three at
+       6.25 Gb/s, because a framing run leaves about five words and a row
+       adds four, so the buffer holds seven words (ten credits).
+     - testbench runs ``workload`` and ``rate_6g25`` (twelve lanes at
+       6.25 Gb/s into three, each transmit lane taking four words of every
+       row); reference model latency test
    * - 3
      - Rows that complete less than six cycles apart miss the eight-cycle
        bound when a write port used by two lanes delays the leading lane of a row at a write port that two lanes use.
@@ -100,7 +104,7 @@ listed in the testbench's own README.
        lanes, and payload is chosen only when the whole next output row is
        in the lanes' storage.
      - the testbench receiver aligns by sync words in every run; run
-       ``tx_slots``
+       ``narrow`` (M = 2 with one lane a request behind)
    * - 11
      - One bit error that turns a skip word into payload shifts a receive
        lane by a row for good, with lock held and no alarm.

@@ -140,7 +140,7 @@ bits 31:0 in the next.
 Disparity
 ~~~~~~~~~
 
-The transmit side keeps a running disparity RD, the number of ones minus the
+The transmit side keeps a running disparity RD, zero after a restart, the number of ones minus the
 number of zeros sent in bits 66 and 63:0. For each word let D be that count
 over the word with bit 66 at 0. The word is inverted (bits 63:0 inverted and
 bit 66 set) when RD >= 0 and D > 0, or when RD < 0 and D < 0; RD then
@@ -213,8 +213,9 @@ stored in macro l mod 8, slot l div 8, at address slot × 64 + row. For N = 9
 and N = 10, lanes 8 and 9 are stored in slot 1 of macros 2 and 3 instead.
 With this map any three cyclically consecutive active lanes lie in three
 different macros for every N from 4 to 16, so no cycle reads one macro twice.
-The map is a function of N alone, applied at restart, and is tested for every
-N from 4 to 16.
+The map is a function of N alone, applied at restart. An elaboration-time
+assertion in the RTL proves it for every N from 4 to ``RX_LANES``, and the
+reference model's tests for every N from 4 to 16.
 
 Two lanes share each write port. Each lane has one holding register. When
 both lanes of a macro hold a word in the same cycle, the lower-numbered lane
@@ -230,11 +231,13 @@ Alignment
 Lanes lock independently. Once all N lanes are locked, the aligner arms when
 lane 0 reaches position L/2 of its metaframe. Each lane then writes from the
 first payload word after its next sync word, its alignment word, into row 0.
-The read side starts only when every active lane has shown its alignment
-word. Lane skew of up to 48 words is absorbed.
+The read side starts only when every active lane has received its
+alignment word. Lane skew of up to 48 words is absorbed. Skew of L/2 words or
+more is not detected: such a lane aligns one metaframe early, and its write
+counts still agree with lane 0's at every sync word.
 
-After alignment, each lane's write count at each of its sync words must equal
-lane 0's write count at the same sync word. The alignment error is raised
+After alignment, each lane's write count at its k-th sync word must equal
+lane 0's write count at lane 0's k-th sync word. The alignment error is raised
 when
 
 * a lane's count differs from lane 0's at a sync word, which a lost or
@@ -279,8 +282,8 @@ Every macro reads its candidate word every cycle, and the registered n marks
 which words are valid. A word written into an SRAM at edge W can be read by
 an address sampled at W+1.
 
-Each transmit lane has eight credits, one for each word of its payload
-storage (a three-word queue and a five-word payload buffer). A credit is
+Each transmit lane has ten credits, one for each word of its payload
+storage (a three-word queue and a seven-word payload buffer). A credit is
 taken when the pointer reads a word for the lane and returned when the word
 leaves the payload buffer.
 
@@ -290,14 +293,22 @@ Row latency
 A row is complete at the edge that writes its last word into an SRAM. Every
 word of a complete row is written into its transmit queue at most eight
 cycles after that edge. The status register ``ROW_LATENCY_MAX`` holds the
-worst row latency seen since the last restart. An assertion in the read
+worst row latency seen since the last restart.
+
+The payload storage is sized at the slowest lane rate. A framing run leaves
+a transmit lane without a payload pop for five slot periods (14 cycles), in
+which up to 24/67/1.0002 = 0.358 words per cycle arrive, about five words. A
+row that completes then adds its share of ceil(N/M) words, at most four,
+within its six read cycles, and a lane whose requests trail by one word
+period holds one word more. Ten words cover this. With eight, twelve lanes
+at 6.25 Gb/s into three reached 11 cycles. An assertion in the read
 pointer checks the bound on every row, and the testbench checks the
 register at the end of each run.
 
 Transmit lanes
 --------------
 
-Each transmit lane has a three-word queue, a five-word payload buffer, a
+Each transmit lane has a three-word queue, a seven-word payload buffer, a
 framer, a scrambler, a CRC32 generator, disparity inversion, a two-word ready
 buffer and port registers at the north edge. ``tx_req`` is registered at its
 pin, and the word requested in cycle t is on ``tx_word`` from cycle t+2 until
@@ -307,7 +318,7 @@ one word period (three cycles) of one another, as they do from serializers
 that share one PLL and word clock. With more request skew the data stays
 correct, but a lagging lane's storage also holds the rows already given to
 slots it has not reached, so the read pointer waits for credits and the row
-latency exceeds its bound (three and four words of skew gave 9 to 13
+latency exceeds its bound (three words of skew at 6.25 Gb/s gave 11
 cycles).
 
 Payload slots
@@ -886,3 +897,23 @@ func mode has no path to it and it stays 0. The lane clock gates take
 ``scan_mode`` on their test enable, so every lane clock runs in shift mode,
 and ``scan_mode`` holds the reset synchronizers' outputs inactive. There is
 no capture mode. The scan chains have not been simulated yet.
+
+Protocol models
+---------------
+
+Two Murphi models, run by ``make model``, check the alignment protocol and
+the read pointer with its credits and the common slot choice, exhaustively at
+the smallest sizes at which requests collide. ``model/README.rst`` gives their
+sizes, what they leave out and their run times. They and the cycle model
+settled these points of this specification:
+
+* eight credits miss the row-latency bound after a framing run at the
+  slowest lane rate, so the payload buffer holds seven words;
+* the slot choice counts only words already in the payload buffer, since a
+  word written into the queue reaches the buffer one edge later;
+* lane skew of half a metaframe or more aligns one metaframe early without
+  an error;
+* the k-th sync word of each lane is compared with lane 0's k-th sync word.
+
+Each counterexample is kept in ``tests/cases/`` and has a testbench run or a
+model test.

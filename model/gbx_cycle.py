@@ -11,7 +11,7 @@ from gbx_model import ROWS, TX_WORD_PERIOD, lane_location, word_period
 # logic of cycle e
 HOLDING_DELAY = 4
 SYNC_DELAY = 2
-CREDITS = 8
+CREDITS = 10
 READY_WORDS = 2
 BUFFER_DELAY = 1
 TX_SKEW_LIMIT = 7
@@ -335,7 +335,7 @@ def main():
     parser.add_argument("--seeds", type=int, default=20)
     parser.add_argument("--cycles", type=int, default=15_000)
     parser.add_argument("--long", type=int, default=1_000_000)
-    parser.add_argument("--credits", default="8,13")
+    parser.add_argument("--credits", default="8,10")
     arguments = parser.parse_args()
 
     def random_for(settings):

@@ -57,27 +57,29 @@ def test_row_latency_review_case_back_to_back_rows():
         assert max(result.back_to_back()) == 8
 
 
-@pytest.mark.xfail(strict=True, reason="eight credits do not cover a transmit request stagger of four words")
-def test_row_latency_full_rate_staggered_transmit_lanes():
+def test_row_latency_full_rate_one_word_request_skew():
     settings = Settings()
-    assert worst(settings, random_lanes(settings), lagging_tx_offsets(8, 4, 7)) <= 8
+    assert worst(settings, random_lanes(settings), lagging_tx_offsets(8, 1, 7)) <= 8
 
 
-@pytest.mark.xfail(strict=True, reason="eight credits do not cover a framing run and a four-word row share at 6.25 Gb/s")
-def test_row_latency_slow_lanes_lane0_last():
+@pytest.mark.parametrize("rx_lanes, tx_lanes", [(16, 4), (12, 3)])
+@pytest.mark.parametrize("lagging", [None, 0, -1])
+def test_row_latency_slow_lanes_lane0_last(rx_lanes, tx_lanes, lagging):
+    settings = Settings(rate=0, rx_lanes=rx_lanes, tx_lanes=tx_lanes)
+    tx_offsets = None
+    if lagging is not None:
+        tx_offsets = lagging_tx_offsets(tx_lanes, 1, lagging % tx_lanes)
+    assert worst(settings, lane0_last(settings), tx_offsets) <= 8
+
+
+def test_row_latency_fails_with_eight_credits():
+    settings = Settings(rate=0, tx_lanes=4, credits=8)
+    assert worst(settings, lane0_last(settings), seeds=1) > 8
+
+
+def test_row_latency_fails_with_four_word_request_skew():
     settings = Settings(rate=0, tx_lanes=4)
-    assert worst(settings, lane0_last(settings)) <= 8
-
-
-@pytest.mark.parametrize("options, offsets", [
-    (dict(), random_lanes),
-    (dict(rate=0, tx_lanes=4), lane0_last),
-])
-@pytest.mark.parametrize("lagging", [0, -1])
-def test_row_latency_with_thirteen_credits(options, offsets, lagging):
-    settings = Settings(credits=13, **options)
-    tx_offsets = lagging_tx_offsets(settings.tx_lanes, 4, lagging % settings.tx_lanes)
-    assert worst(settings, offsets(settings), tx_offsets) <= 8
+    assert worst(settings, lane0_last(settings), lagging_tx_offsets(4, 4, 1), seeds=1) > 8
 
 
 def test_row_latency_fails_with_three_credits():

@@ -100,7 +100,7 @@ module gbx_rx_lane
   logic [1:0]  sync_count_next;
   logic        state_loaded_next;
   logic        check_valid;
-  logic        check_load;
+  logic        check_state;
   logic        check_loaded;
   logic        state_mismatch;
   logic        lose_state;
@@ -178,6 +178,7 @@ module gbx_rx_lane
   logic        r1_start;
   logic        r1_state_slot;
   logic        r1_load;
+  logic        r1_state_word;
   logic        r1_loaded;
   logic        r1_state_check;
   logic        r1_half;
@@ -191,7 +192,10 @@ module gbx_rx_lane
     r1_plain <= start_slot | (framed & at_state_slot);
     r1_start <= start_slot;
     r1_state_slot <= framed & at_state_slot;
-    r1_load <= framed & at_state_slot & state_word;
+    // a locked lane that has a state keeps it and only compares, so that
+    // one corrupted scrambler-state word damages no payload word
+    r1_load <= framed & at_state_slot & state_word & ~(locked & state_loaded);
+    r1_state_word <= state_word;
     r1_loaded <= state_loaded;
     r1_state_check <= framed & at_state_slot & locked;
     r1_half <= framed & at_half;
@@ -264,7 +268,7 @@ module gbx_rx_lane
 
   // scrambler-state check
   always_ff @(posedge clk) begin
-    check_load <= r1_load;
+    check_state <= r1_state_word;
     check_loaded <= r1_loaded;
   end
 
@@ -277,7 +281,7 @@ module gbx_rx_lane
     end
   end
 
-  assign state_mismatch = ~check_load | ~check_loaded | (hold_word[57:0] != '0);
+  assign state_mismatch = ~check_state | ~check_loaded | (hold_word[57:0] != '0);
   assign lose_state = state_mismatch & (state_misses == 2'd2);
 
   // crc32, bits 63:32 one cycle after r2 and bits 31:0 the cycle after

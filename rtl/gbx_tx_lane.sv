@@ -58,22 +58,24 @@ module gbx_tx_lane
         queue_head = queue_head | queue_word[i];
   end
 
-  // five-word payload buffer
-  logic [64:0] buffer_word [5];
-  logic [4:0]  buffer_wr;
-  logic [4:0]  buffer_rd;
-  logic [2:0]  buffer_count;
-  logic [64:0] buffer_head;
-  logic        buffer_pop;
+  // seven-word payload buffer
+  localparam int BUFFER_DEPTH = 7;
+
+  logic [64:0]             buffer_word [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_wr;
+  logic [BUFFER_DEPTH-1:0] buffer_rd;
+  logic [2:0]              buffer_count;
+  logic [64:0]             buffer_head;
+  logic                    buffer_pop;
 
   always_comb begin
     buffer_head = '0;
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < BUFFER_DEPTH; i++)
       if (buffer_rd[i])
         buffer_head = buffer_head | buffer_word[i];
   end
 
-  assign queue_move = (queue_count != 2'd0) & ((buffer_count != 3'd5) | buffer_pop);
+  assign queue_move = (queue_count != 2'd0) & ((buffer_count != 3'(BUFFER_DEPTH)) | buffer_pop);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -96,20 +98,20 @@ module gbx_tx_lane
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      buffer_wr    <= 5'b00001;
-      buffer_rd    <= 5'b00001;
+      buffer_wr    <= BUFFER_DEPTH'(1);
+      buffer_rd    <= BUFFER_DEPTH'(1);
       buffer_count <= 3'd0;
     end else begin
       if (queue_move)
-        buffer_wr <= {buffer_wr[3:0], buffer_wr[4]};
+        buffer_wr <= {buffer_wr[BUFFER_DEPTH-2:0], buffer_wr[BUFFER_DEPTH-1]};
       if (buffer_pop)
-        buffer_rd <= {buffer_rd[3:0], buffer_rd[4]};
+        buffer_rd <= {buffer_rd[BUFFER_DEPTH-2:0], buffer_rd[BUFFER_DEPTH-1]};
       buffer_count <= buffer_count + 3'(queue_move) - 3'(buffer_pop);
     end
   end
 
   always_ff @(posedge clk)
-    for (int i = 0; i < 5; i++)
+    for (int i = 0; i < BUFFER_DEPTH; i++)
       if (queue_move & buffer_wr[i])
         buffer_word[i] <= queue_head;
 

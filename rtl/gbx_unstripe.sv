@@ -24,6 +24,9 @@ module gbx_unstripe #(
   localparam int GROUP = 3;
   localparam int WAIT_DEPTH = 3;
 
+  // one credit for each word of a transmit lane's queue and payload buffer
+  localparam int CREDITS = 10;
+
   // lane counts
   logic [RX_LANES-1:0] rx_active;
   logic [RX_LANES-1:0] rx_last;
@@ -158,7 +161,7 @@ module gbx_unstripe #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < TX_LANES; lane++) begin
       if (clear) begin
-        credits[lane] <= 4'd8;
+        credits[lane] <= 4'(CREDITS);
       end else if (credit_return[lane] && !credit_taken[lane]) begin
         credits[lane] <= credits[lane] + 4'd1;
       end else if (credit_taken[lane] && !credit_return[lane]) begin
@@ -344,12 +347,15 @@ module gbx_unstripe #(
   logic [TX_LANES-1:0] credit_full;
 
   for (genvar lane = 0; lane < TX_LANES; lane++) begin : g_full
-    assign credit_full[lane] = credits[lane] == 4'd8;
+    assign credit_full[lane] = credits[lane] == 4'(CREDITS);
   end
 
-  credit_bound: assert property (@(posedge clk) disable iff (clear) (credit_return & ~credit_taken & credit_full) == '0);
-  row_latency_bound: assert property (@(posedge clk) disable iff (clear) finish_seen |-> finish_latency <= 8'd8);
-  row_tracking: assert property (@(posedge clk) disable iff (clear) !lost);
-  row_order: assert property (@(posedge clk) disable iff (clear) finish_seen |-> (waiting != 2'd0) || complete_seen);
+  // clear is unknown until the first reset in a four-state simulator, and an
+  // unknown disable condition would not hold the checks off, so they wait
+  // for clear to be a known 0
+  credit_bound: assert property (@(posedge clk) disable iff (clear !== 1'b0) (credit_return & ~credit_taken & credit_full) == '0);
+  row_latency_bound: assert property (@(posedge clk) disable iff (clear !== 1'b0) finish_seen |-> finish_latency <= 8'd8);
+  row_tracking: assert property (@(posedge clk) disable iff (clear !== 1'b0) !lost);
+  row_order: assert property (@(posedge clk) disable iff (clear !== 1'b0) finish_seen |-> (waiting != 2'd0) || complete_seen);
 
 endmodule
