@@ -20,6 +20,7 @@ LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.py flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
+CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 all: place
 
@@ -78,14 +79,140 @@ $(BUILD)/place.done: $(BUILD)/place.inputs
 	@cat $(BUILD)/place_paths.txt
 	touch $@
 
+# Timing of a stage at SS and FF in both modes, with the tree's latency and
+# the schedule's offsets once the tree is built.
+# $(1): stage, $(2): database, $(3): parasitics, $(4): 1 behind the tree
+define stage_timing
+	@for mode in func shift; do for corner in SS FF; do \
+	  ODB=$(2) SDC_FILE=$(CURDIR)/$(SDC) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner PARASITICS=$(3) CLOCK_TREE_BUILT=$(4) \
+	  REPORT=$(BUILD)/$(1)_timing_$${mode}_$$corner.rpt \
+	  $(call run_layout,flow/report_timing.tcl) > $(BUILD)/$(1)_timing_$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -H "^tns\|^worst\|^clock \|^group " $(BUILD)/$(1)_timing_*.rpt | sed 's|$(BUILD)/||'
+endef
+
+# clock tree: early sinks detached, tree built, early sinks hung on it, then
+# setup and hold repaired against the built tree
+cts: $(BUILD)/cts.done
+
+$(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
+	$(call stamp,$(BUILD)/place.inputs $(CTS_SCRIPTS) flow/config.mk $(SDC),$(LAYOUT_VERSION))
+
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	rm -f $(ORFS_RESULTS)/4_*
+	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold HOLD_STAGE=4_cts
+	$(call stage_timing,cts,$(ORFS_RESULTS)/4_cts.odb,placement,1)
+	touch $@
+
+# global route, with the flow's repair on its parasitics, and shift-mode
+# hold once more
+grt: $(BUILD)/grt.done
+
+$(BUILD)/grt.inputs: $(BUILD)/cts.done FORCE
+	$(call stamp,$(BUILD)/cts.inputs flow/config.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/grt.done: $(BUILD)/grt.inputs
+	rm -f $(ORFS_RESULTS)/5_*
+	$(ORFS) grt
+	@grep -h "GRT-0096\|overflow\|GRT-0115" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log | tail -4
+	$(call stage_timing,grt,$(ORFS_RESULTS)/5_1_grt.odb,global_routing,1)
+	touch $@
+
+# detailed route and fill, timed on extracted parasitics
+route: $(BUILD)/route.done
+
+$(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS) route
+	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1
+	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
+	touch $@
+
+# final report, GDS and the hand-off files: GDS, DEF, netlist and SDC
+gds: $(BUILD)/gds.done
+
+$(BUILD)/gds.done: $(BUILD)/route.done flow/write_def.tcl
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) finish
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	ODB=$(ORFS_RESULTS)/6_final.odb DEF=$(BUILD)/final.def $(call run_layout,flow/write_def.tcl)
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
+	touch $@
+
 # checks
 check: $(BUILD)/place.done
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
 	  --outline $(BUILD)/outline.mk --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
-	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 early: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/ci/early
+
+# crossings and netlist structure, on the placed design until a final one exists
+crossings: $(BUILD)/place.done
+	signoff run signoff/$(DESIGN).toml --only crossings,structure -D layout=$(BUILD)/placed.def --out build/ci/crossings
+
+# netlists of the placed design, one as placed and one without the scan outputs
+NETLIST_DIR := $(BUILD)/netlist
+PLACED_NETLIST := $(NETLIST_DIR)/placed.v
+PLACED_NETLIST_WITHOUT_SCAN_OUT := $(NETLIST_DIR)/placed_without_scan_out.v
+
+$(PLACED_NETLIST) $(PLACED_NETLIST_WITHOUT_SCAN_OUT) &: $(BUILD)/place.done scripts/placed_netlists.tcl
+	@mkdir -p $(NETLIST_DIR)
+	ODB=$(ORFS_RESULTS)/3_place.odb NETLIST=$(PLACED_NETLIST) NETLIST_WITHOUT_SCAN_OUT=$(PLACED_NETLIST_WITHOUT_SCAN_OUT) \
+	  $(call run_layout,scripts/placed_netlists.tcl) > $(NETLIST_DIR)/write.log 2>&1 || { tail -5 $(NETLIST_DIR)/write.log; exit 1; }
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= $(PLACED_NETLIST_WITHOUT_SCAN_OUT)
+EQUIV_DIR ?= $(BUILD)/equiv
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST))
+
+# four-state simulation from an unknown start, of the RTL and of the placed netlist
+XCHECK_FILES := rtl/models/fakeregfile_128x64.sv tests/xcheck_tb.sv
+
+xcheck: xcheck-rtl xcheck-placed
+
+xcheck-rtl:
+	$(call run_four_state,$(BUILD)/xcheck/rtl,$(RTL) $(XCHECK_FILES),xcheck_tb)
+
+xcheck-placed: $(PLACED_NETLIST)
+	$(call run_four_state,$(BUILD)/xcheck/placed,$(PLACED_NETLIST) $(XCHECK_FILES),xcheck_tb)
+
+# continuous integration
+# Every step runs, in order, and any failed step fails the target. A sign-off
+# run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Mutants join the bench
+# checks by CI_BENCH_CHECKS=lock,design,bench,mutants.
+CI_BENCH_CHECKS ?= lock,design,bench
+CI_STEPS := model-tests bench place check equiv early crossings xcheck
+
+model-tests:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only $(CI_BENCH_CHECKS) --out build/ci/bench
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # picture of the placed design, reduced to a few colours to stay small
 doc/images/placed.png: $(BUILD)/place.done flow/image.tcl
@@ -94,11 +221,19 @@ doc/images/placed.png: $(BUILD)/place.done flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	convert $(BUILD)/placed.png -colors 16 PNG8:$@
 
-image: doc/images/placed.png
+# picture of the routed design with its clock wires
+doc/images/routed.png: $(BUILD)/gds.done flow/image.tcl
+	@mkdir -p $(@D)
+	DEF=$(BUILD)/final.def IMAGE=$(BUILD)/routed.png IMAGE_WIDTH=800 IMAGE_CLOCK=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	convert $(BUILD)/routed.png -colors 16 PNG8:$@
+
+image: doc/images/placed.png doc/images/routed.png
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: all synth floorplan place check early image clean FORCE
+.PHONY: all synth floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+	model-tests bench test image clean FORCE

@@ -13,12 +13,16 @@ export SIGNOFF_MODE ?= func
 export CORNER = WC
 
 # corners
+# The clock tree is built from LVT buffers, which take about 60 ps off the
+# insertion delay of an RVT tree. Logic stays RVT.
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CLOCK_BUFFER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_SS_nldm_220122.lib.gz $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_FF_nldm_220122.lib.gz $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+export ADDITIONAL_LIBS = $(CLOCK_BUFFER_LIB)_SS_nldm_220122.lib.gz $(SRAM_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # cells
@@ -54,7 +58,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export OR_SEED = 1
 
+# clock tree
+# Sinks with an early offset are detached before the tree and hung on it
+# after, and timing is repaired only once the port budgets have moved to the
+# built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+	BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# final
+# The SRAM view is an abstract with no layout, so the merge may leave its cell
+# empty.
+export GDS_ALLOW_EMPTY = fakeregfile_128x64

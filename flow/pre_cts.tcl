@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/clock_sinks.tcl
+set block [ord::get_db_block]
+
+# root muxes and lane gates, which the tree must keep as they are
+set ::clock_gate_count [llength [root_muxes $block]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr ::clock_gate_count
+  }
+}
+
+# Each lane clock gate stands at the centre of the registers that it drives,
+# at the root of its own subtree.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 942 "clock gate [$inst getName] drives no register"
+  }
+  move_to $inst [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# In shift mode scan_clk crosses the die to both root muxes. A buffer beside
+# each mux gives both trees a sharp edge to start from.
+set spine_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
+foreach mux [root_muxes $block] {
+  buffer_input [$mux findITerm B1] $spine_master "[$mux getName]_scan_clk_buffer"
+}
+
+# The tree builder copies the register clock's mux to spread its load, which
+# the check after the tree refuses, so that mux is held as it is. Holding the
+# core clock's mux as well costs its tree about 60 ps of insertion delay.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets reg_clk] -filter "direction == input"]]
+
+# Sinks with an early offset leave the clock until the tree is built.
+set ::detached_clock_pins {}
+foreach entry $::skew_schedule {
+  if {[dict get $entry offset] >= 0} {
+    continue
+  }
+  foreach pattern [dict get $entry sinks] {
+    foreach pin [get_pins $pattern] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend ::detached_clock_pins [list [dict get $entry group] [get_full_name $pin] [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $::detached_clock_pins] early sinks detached before the tree"
+
+detailed_placement

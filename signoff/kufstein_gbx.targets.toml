@@ -1,0 +1,20 @@
+# the specification's targets that the project's own scripts measure
+
+[clock_tree]
+clocks = ["core_clk", "reg_clk"]
+insertion_delay_ps = 350
+skew_ps = 80
+
+[skew_schedule]
+reference_clock = "core_clk"
+corner = "SS"
+tolerance_ps = 20
+offset_limit_ps = 150
+
+[cells]
+hold_buffer_area_pct = 8.0
+slvt_instances_pct = 25.0
+
+[utilization]
+start_pct = 54.0
+start_tolerance_pct = 1.5
