@@ -37,7 +37,7 @@ endef
 synth: $(NETLIST)
 
 $(BUILD)/synth.inputs: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(RTL) $(SYNTHESIS_VERSION))
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl,$(RTL) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
 
 $(NETLIST): $(BUILD)/synth.inputs
 	@mkdir -p $(@D)
