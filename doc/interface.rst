@@ -249,7 +249,8 @@ the register side sees the core in reset at any time before the core's
 answer arrives, for any address from ``0x100`` to ``0x1FF``. ``ALIGNED`` and
 ``LANE_ALIGNED`` keep their values after an alignment error until the next
 restart. With invalid settings, the applied fields show the values as
-captured, even where they lie out of range.
+captured, even where they lie out of range, and ``ALIGNED`` carries no
+meaning (it reads 1 when the captured N is zero).
 
 .. list-table::
    :header-rows: 1
