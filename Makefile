@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.py flow/layer_rc.tcl flow/post_floorplan.tcl \
-	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl
+	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
 CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
@@ -54,6 +54,8 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
 	python3 flow/outline.py $(NETLIST) --liberty $(LIBERTY_SLOW) \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --utilization 0.54 --aspect 1.6 \
 	  --output $(BUILD)/outline.mk
+	python3 flow/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --supply-start 0.120 \
+	  --output $(BUILD)/fakeregfile_128x64.lef
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
@@ -112,12 +114,12 @@ $(BUILD)/cts.done: $(BUILD)/cts.inputs
 grt: $(BUILD)/grt.done
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.done FORCE
-	$(call stamp,$(BUILD)/cts.inputs flow/config.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/cts.inputs flow/config.mk flow/shift_hold.tcl,$(LAYOUT_VERSION))
 
 $(BUILD)/grt.done: $(BUILD)/grt.inputs
 	rm -f $(ORFS_RESULTS)/5_*
 	$(ORFS) grt
-	@grep -h "GRT-0096\|overflow\|GRT-0115" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log | tail -4
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold HOLD_STAGE=5_1_grt
 	$(call stage_timing,grt,$(ORFS_RESULTS)/5_1_grt.odb,global_routing,1)
 	touch $@
 

@@ -52,6 +52,24 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# A cell name built from an instance name, free of the characters that the
+# parasitics files of later steps would have to escape. The flow's own nets
+# take the suffix _net, because a parasitics file whose net and instance
+# share a name loses that net's wire in the sign-off timer.
+proc plain_name {name} {
+  regsub -all {[].[/\\]} $name _
+}
+
+# Cells that the flow places by hand are held against later repair, which
+# would otherwise move or resize them where the mode at hand does not time
+# them. Call once the cells are legal.
+proc hold_cells {names} {
+  foreach name $names {
+    set_dont_touch [get_cells $name]
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  }
+}
+
 # places a cell, kept inside the core
 proc move_to {inst x y} {
   set core [[$inst getBlock] getCoreArea]
@@ -106,7 +124,7 @@ proc buffer_input {iterm master name} {
   set block [$inst getBlock]
   set upstream [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $iterm disconnect
   $iterm connect $net

@@ -13,14 +13,18 @@ export SIGNOFF_MODE ?= func
 export CORNER = WC
 
 # corners
-# The clock tree is built from LVT buffers, which take about 60 ps off the
+# The clock tree is built from LVT buffers, which take about 50 ps off the
 # insertion delay of an RVT tree. Logic stays RVT.
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 CLOCK_BUFFER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_SS_nldm_220122.lib.gz $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_FF_nldm_220122.lib.gz $(SRAM_LIB)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+# The SRAM abstract's M4 supply stripes end 24 nm from its signal pins, inside
+# the end-of-line keep-out of every wire that reaches a pin, which left 2,607
+# router violations at the pin columns. The flow reads a run-time copy whose
+# stripes start 0.12 um in, written by macro_lef.py at the floorplan step.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(BUILD_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 export ADDITIONAL_LIBS = $(CLOCK_BUFFER_LIB)_SS_nldm_220122.lib.gz $(SRAM_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
@@ -58,6 +62,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export OR_SEED = 1
 
+# repair
+# Routed wire on the long nets of the scan enable tree came out up to 7% over
+# the global route's estimate and left 16 pins over the slew limit, so repair
+# aims 20% under it.
+export SLEW_MARGIN = 20
+
 # clock tree
 # Sinks with an early offset are detached before the tree and hung on it
 # after, and timing is repaired only once the port budgets have moved to the
@@ -73,6 +83,11 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# fill
+# Gaps beside the LVT clock buffers need LVT fillers.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+	DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # final
 # The SRAM view is an abstract with no layout, so the merge may leave its cell

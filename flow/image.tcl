@@ -14,7 +14,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer $shown]
 }
 if {$clock_wires} {
-  foreach kind {Signal Power Ground Reset Tie Analog Scan} {
+  foreach kind {Signal Power Ground Reset Scan} {
     lappend options -display_option [list Nets/$kind false]
   }
 }

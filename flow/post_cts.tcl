@@ -15,10 +15,9 @@ if {$gates != $::clock_gate_count} {
   utl::error FLW 961 "the clock network holds $gates muxes and gates after the tree, $::clock_gate_count before"
 }
 
-# tree buffers below a root net, lane gates excluded, with their depth
+# tree buffers below a root net, lane gates excluded
 proc tree_buffers {net} {
   set found {}
-  set level 1
   set nets [list $net]
   while {[llength $nets]} {
     set next {}
@@ -26,13 +25,12 @@ proc tree_buffers {net} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-          lappend found [list $inst $level]
+          lappend found $inst
           lappend next [[$inst findITerm Y] getNet]
         }
       }
     }
     set nets $next
-    incr level
   }
   return $found
 }
@@ -66,6 +64,7 @@ foreach record $::detached_clock_pins {
 }
 
 set early_index 0
+set early_buffers {}
 dict for {key members} $clusters {
   lassign $key group net_name
   set root [$block findNet $net_name]
@@ -101,8 +100,7 @@ dict for {key members} $clusters {
     set x [expr {round([mean [lmap pin $pins { lindex $pin 1 }]])}]
     set y [expr {round([mean [lmap pin $pins { lindex $pin 2 }]])}]
     set candidates {}
-    foreach entry $buffers {
-      set inst [lindex $entry 0]
+    foreach inst $buffers {
       lassign [centre $inst] bx by
       set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
       if {$distance > 60} {
@@ -126,7 +124,7 @@ dict for {key members} $clusters {
       set node_net [[[lindex $candidate 0] findITerm Y] getNet]
       foreach master $masters {
         set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $node_net
         [$buffer findITerm Y] connect $net
@@ -150,8 +148,9 @@ dict for {key members} $clusters {
     }
 
     lassign $best error node master arrival
+    lappend early_buffers $name
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$node findITerm Y] getNet]
     [$buffer findITerm Y] connect $net
@@ -170,8 +169,44 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)
 estimate_parasitics -placement
+
+# The test-mode nets, scan_mode and scan_en with the buffers behind them, are
+# constant in either mode but reach every lane clock gate and scan flop. The
+# router's timer puts the slew at the far end of such a long net at about
+# half of what sign-off's finds, so repair by slew leaves them over the limit
+# (250 um of wire on one buffer came out 30 ps over). They are cut by length
+# instead, with every other net held, and with the case analysis lifted
+# because repair leaves the nets of constant ports alone.
+set test_nets {}
+set nets [lmap port {scan_mode scan_en} { [$block findBTerm $port] getNet }]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    lappend test_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && $net ni $test_nets} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -max_wire_length 60 -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 repair_timing_helper
 detailed_placement
+hold_cells $early_buffers
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

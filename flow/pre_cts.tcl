@@ -36,8 +36,48 @@ foreach inst [$block getInsts] {
 # In shift mode scan_clk crosses the die to both root muxes. A buffer beside
 # each mux gives both trees a sharp edge to start from.
 set spine_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
+set held {}
 foreach mux [root_muxes $block] {
-  buffer_input [$mux findITerm B1] $spine_master "[$mux getName]_scan_clk_buffer"
+  lappend held [[buffer_input [$mux findITerm B1] $spine_master "[plain_name [$mux getName]]_scan_clk_buffer"] getName]
+}
+
+# Each mux's select inverter stands beside it, so that the inverted select
+# has no long wire of its own.
+foreach mux [root_muxes $block] {
+  foreach iterm [[[$mux findITerm A2] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$mux getBBox]
+      move_to [$iterm getInst] [$box xMax] [$box yMin]
+    }
+  }
+}
+
+# Every port that switches must leave through a buffer. The scan outputs are
+# driven by the gates that the chain stitching added, so each gets one here,
+# at its port.
+set port_master [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set driver {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$index"]
+  set net [odb::dbNet_create $block "scan_out_gated_$index"]
+  $driver disconnect
+  $driver connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  move_to $buffer [$box xMin] [$box yMin]
 }
 
 # The tree builder copies the register clock's mux to spread its load, which
@@ -62,3 +102,4 @@ foreach entry $::skew_schedule {
 puts "clock tree: [llength $::detached_clock_pins] early sinks detached before the tree"
 
 detailed_placement
+hold_cells $held

@@ -7,7 +7,7 @@ set ::skew_schedule {
     group "macro clocks"
     sinks {u_deskew.g_macro*.u_sram.u_macro/rclk u_deskew.g_macro*.u_sram.u_macro/wclk}
     offset -60
-    reason "The macros need 50 ps of hold on about 1,700 input pins, which an early clock covers without hold buffers on each pin. The read access into the crossbar register gains the same time."
+    reason "The macro view asks 50 ps of hold on 640 inputs driven by logic, which with a common clock would need about two hold buffers each. An early clock covers it, and the read access into the crossbar register gains the same time."
   }
   {
     group "crossbar register"
@@ -19,6 +19,6 @@ set ::skew_schedule {
     group "transmit port registers"
     sinks {g_tx*.u_lane.tx_word*/CLK g_tx*.u_lane.tx_req_reg*/CLK}
     offset 0
-    reason "tx_word met its output budget by 85 ps at placement, and an early clock would take the same time from output hold at FF."
+    reason "After the tree tx_word meets its output budget by 49 ps at SS and output hold by 40 ps at FF. An early clock would buy setup that is not needed with hold margin that is."
   }
 }

@@ -6,3 +6,14 @@ p04,2026-12-20,uncommitted,detailed placement,76.2,0.0,21.3,n/a,n/a,,,constraint
 p05,2026-12-20,uncommitted,detailed placement,41.3,0.0,21.8,n/a,n/a,,,lockup crossing cut by a false path; early check failed on the crossing bound and on scan_in
 p06,2026-12-20,uncommitted,detailed placement,62.5,0.0,21.4,n/a,n/a,,,crossing bounded by set_max_delay; repair had used 27000 barred cells; early check failed on scan_in in func mode
 p07,2026-12-20,uncommitted,detailed placement,49.8,0.0,16.9,n/a,n/a,11102.0,67235,12 receive lanes; barred cells kept out of repair; scan_in bounded in func mode; early check passes in both modes; rebuilt from an empty build with the same figures
+c01,2026-12-20,uncommitted,clock tree,,,,n/a,n/a,,,RVT tree on the p07 placement without repair; insertion delay 331 to 350 ps at SS; register clock mux copied eleven times
+c02,2026-12-20,uncommitted,clock tree,30.1,0.0,-130.4,n/a,n/a,,,LVT tree; macro clocks hung 63 ps early; func met; shift hold missed with the register tree 225 ps before the core tree
+c03,2026-12-20,uncommitted,clock tree,30.1,0.0,10.0,n/a,n/a,12082.0,73253,register mux's scan clock delayed until both trees agree in shift mode; shift hold repaired in its own session
+g01,2026-12-20,uncommitted,global route,27.5,0.0,3.6,4,n/a,,,4 gcell edges one track over the adjusted capacity on M6 with free tracks; detailed route went ahead
+d01,2026-12-20,uncommitted,detailed route,,,,4,2607,,,all violations at the macro pin columns against the abstract's M4 supply stripes; fill stopped for want of LVT fillers
+d02,2026-12-20,uncommitted,final,33.2,0.0,3.5,4,0,12169.2,73930,trimmed SRAM abstract; sign-off missed shift hold by 7.9 ps on clashing names and 16 slews on the scan enable tree; scan_out unbuffered
+d03,2026-12-20,uncommitted,final,27.9,0.0,1.4,,0,,,plain names; held clock-step buffers; scan_out buffers; shift hold repaired after global route; sign-off missed 16 slews and one hold by 3.5 ps
+d04,2026-12-20,uncommitted,final,32.3,0.0,4.9,3,0,12255.4,75196,nets named apart from cells; 20% slew margin; sign-off timing passed; 7 slews over on the clock gates' test enables
+d05,2026-12-20,uncommitted,global route,-2.8,-2.8,12.3,3,n/a,,,every wire over 80 um cut before timing repair; tx_req missed setup; dropped
+d06,2026-12-20,uncommitted,final,34.4,0.0,4.7,,0,,,slews held to half the limit before timing repair; sign-off timing passed; 5 slews over on the core mux select and the gates' test enables
+d07,2026-12-20,uncommitted,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters beside the muxes; test-mode nets cut at 60 um; sign-off slack and electrical passed (setup +11.3 ps and hold +3.6 ps there)

@@ -1,14 +1,16 @@
 include = "signoff/kufstein_gbx.limits.toml"
 design = "design.json"
 
-# the layout can be pointed at an earlier database with -D layout=...
+# the layout, its GDS and the netlist can be pointed at a saved copy with -D
 [vars]
 layout = "build/kufstein_gbx/final.def"
+gds = "build/kufstein_gbx/final.gds"
+synth = "build/kufstein_gbx/synth/kufstein_gbx.v"
 
 [files]
-synth = "build/kufstein_gbx/synth/kufstein_gbx.v"
+synth = "$synth"
 def = "$layout"
-gds = "build/kufstein_gbx/final.gds"
+gds = "$gds"
 
 # modes
 [[mode]]
