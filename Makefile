@@ -191,9 +191,9 @@ xcheck-placed: $(PLACED_NETLIST)
 
 # continuous integration
 # Every step runs, in order, and any failed step fails the target. A sign-off
-# run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Mutants join the bench
-# checks by CI_BENCH_CHECKS=lock,design,bench,mutants.
-CI_BENCH_CHECKS ?= lock,design,bench
+# run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
+# run with the bench since the RTL freeze.
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := model-tests bench place check equiv early crossings xcheck
 
 model-tests:
