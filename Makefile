@@ -11,7 +11,9 @@ SIGNOFF_MODE ?= func
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
+include model/model.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
@@ -147,6 +149,35 @@ $(BUILD)/gds.done: $(BUILD)/route.done flow/write_def.tcl
 	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
 	touch $@
 
+# hand-off views: GDS, netlist, SDC, SPEF, abstract LEF and a timing model a
+# corner, each corner in its own session from constraints without driving cells
+VIEWS := $(BUILD)/views
+VIEWS_SDC := $(BUILD)/views.sdc
+corner_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+VIEWS_ENV = ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef SDC_FILE=$(VIEWS_SDC) \
+	SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
+
+views: $(BUILD)/gds.done flow/write_views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
+	cp $(BUILD)/final.sdc $(VIEWS)/$(DESIGN).sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS_SDC)
+	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,SLOW)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_SS.lib LEF=$(VIEWS)/$(DESIGN).lef \
+	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_SS.log 2>&1 || { tail -20 $(BUILD)/views_SS.log; exit 1; }
+	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,FAST)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_FF.lib \
+	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_FF.log 2>&1 || { tail -20 $(BUILD)/views_FF.log; exit 1; }
+	@ls -l $(VIEWS)
+
+# whole sign-off from a clean checkout: layout and views, every sign-off
+# check, then the own checks
+signoff:
+	$(MAKE) gds views
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full
+	$(MAKE) scan-sim targets xcheck
+
 # checks
 check: $(BUILD)/place.done
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
@@ -238,4 +269,4 @@ clean:
 FORCE:
 
 .PHONY: all synth floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean FORCE
+	model-tests bench test image clean views signoff FORCE
