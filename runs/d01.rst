@@ -130,7 +130,10 @@ Results
      - 7
      - 0
 
-In d07, sign-off passed slack (42 items) and electrical (13 items). Its
+In d07, sign-off passed slack (42 items), electrical (13 items) and clocks
+(13 items). Its clock figures are a mean arrival of 286.8 ps for
+``core_clk`` at SS and 342.6 ps for ``scan_clk`` in shift mode, 60.9 ps of
+clock skew, 16.1 ps of port skew and a clock slew of 34.1 ps. Its
 worst setup path is ``tx_req[0]`` into its port register: four hold buffers
 (152 ps at SS) sit on it, because the input's hold counts from the mean
 clock arrival and the register's clock is timed late at FF. The worst hold
@@ -176,8 +179,8 @@ Clock tree and schedule after routing (d07):
      - +0.9, -6.0 to +7.6
      - +0.8, -6.5 to +6.1
 
-Not checked: the sign-off command's clocks, layout and deck items, DRC and
-LVS of the GDS, and IR drop. Shift mode puts ``scan_clk`` 353 ps into the
+Not checked: the sign-off command's layout and deck items, DRC and LVS of
+the GDS, and IR drop. Shift mode puts ``scan_clk`` 353 ps into the
 tree at SS, over 350 ps, because it crosses the die from the west edge; the
 insertion limit is read as one on the functional clocks. The margins left
 at sign-off are thin: 11.3 ps of setup on ``tx_req`` and 3.6 ps of hold on

@@ -27,6 +27,8 @@ s02
 
 .. code-block:: text
 
+   SIGNOFF FAIL kufstein_gbx (not signed off): 25 passed; failed: routing, ir; open: goals
+   figures: setup_slack_ns=0.011348 hold_slack_ns=0.003553 power_mw=112.52 synth_cells=65134
    PASS  slack        42 of 42 items passed
    PASS  electrical   13 of 13 items passed
    PASS  equiv        6 of 6 items passed

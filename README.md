@@ -13,9 +13,10 @@ port on `reg_clk` and sixteen scan chains on `scan_clk`.
 The routed block, 205.956 x 128.520 um, with the eight SRAMs across the
 middle and the clock wires drawn (run d07).
 
-**Status: not signed off.** The whole sign-off run on the routed layout
-ended SIGNOFF FAIL on static IR drop and 12 router-rule markers at the SRAM
-pin columns, with the throughput goal open. Every other check passed. See
+**Status: not signed off.** The whole sign-off run s02 on the routed layout
+ended SIGNOFF FAIL: 25 checks passed, and static IR drop and 12 router-rule
+markers at the SRAM pin columns failed, with the throughput goal open. Both
+failures now stand in the pending list. See
 [Open items](#open-items).
 
 ## Targets and results
@@ -27,8 +28,9 @@ at `0617e01` with the layout paths given by `-D`). `runs/` holds the records.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 931 ps | setup met at SS and FF in func and shift modes | sign-off s02, slack 42 of 42 |
-| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +0.043 ns (worst of every mode and corner) | sign-off s02 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | met in both modes | sign-off s02 |
+| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +11.3 ps (worst of every mode and corner) | sign-off s02 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +3.6 ps (worst of every mode and corner) | sign-off s02 |
+| power, workload | none | 112.5 mW (SRAMs at 3 mW each, an estimate) | sign-off s02 |
 | insertion delay, unscheduled sinks | <= 350 ps | core_clk 303.2 ps at SS, 169.9 ps at FF; reg_clk 146.0 ps; scan_clk up to 353.4 ps at SS in shift mode (open) | `make targets` and flow report, run d07 |
 | skew, unscheduled sinks | <= 80 ps | core_clk 19.6 ps at SS, 16.1 ps at FF | `make targets`, run d07 |
 | scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -69.8 to -62.2 ps (plan -60); crossbar register -6.6 to -0.4 ps (plan 0); transmit port registers -6.1 to +8.5 ps (plan 0), all at SS | `make targets`, run d07 |
