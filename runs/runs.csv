@@ -1,4 +1,5 @@
 run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells,note
+r01,2026-12-20,bb02475,synthesis,-109,,,n/a,n/a,11811.8,71289,trial synthesis at 16 receive lanes; RX_LANES set to 12
 p01,2026-12-20,uncommitted,detailed placement,-131.9,-2007.9,20.9,n/a,n/a,,,stand-in copies of units that did not yet compile; first pass of the floorplan and scan scripts
 p02,2026-12-20,uncommitted,detailed placement,-109.0,-4120.2,19.4,n/a,n/a,,,first placement of the real RTL at 16 receive lanes; crossing exceptions on swapped flops lost
 p03,2026-12-20,uncommitted,detailed placement,-83.8,-3269.6,21.2,n/a,n/a,,,setup repair after detailed placement added; exceptions still lost
@@ -16,4 +17,6 @@ d03,2026-12-20,uncommitted,final,27.9,0.0,1.4,,0,,,plain names; held clock-step 
 d04,2026-12-20,uncommitted,final,32.3,0.0,4.9,3,0,12255.4,75196,nets named apart from cells; 20% slew margin; sign-off timing passed; 7 slews over on the clock gates' test enables
 d05,2026-12-20,uncommitted,global route,-2.8,-2.8,12.3,3,n/a,,,every wire over 80 um cut before timing repair; tx_req missed setup; dropped
 d06,2026-12-20,uncommitted,final,34.4,0.0,4.7,,0,,,slews held to half the limit before timing repair; sign-off timing passed; 5 slews over on the core mux select and the gates' test enables
-d07,2026-12-20,uncommitted,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters beside the muxes; test-mode nets cut at 60 um; sign-off slack and electrical passed (setup +11.3 ps and hold +3.6 ps there)
+d07,2026-12-20,0617e01,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters beside the muxes; test-mode nets cut at 60 um; sign-off slack and electrical passed (setup +11.3 ps and hold +3.6 ps there)
+s01,2026-12-20,uncommitted,sign-off (all but function),42.8,0.0,-7.9,n/a,13,12169,,netlist unreadable on clashing clock-step names; shift hold and slews missed; see s01.rst
+s02,2026-12-20,0617e01,sign-off (whole),11.3,0.0,3.6,n/a,12,12257,75543,25 checks passed; ir (VDD 5.19% VSS 4.56%) and 12 M4 spacing markers failed; see s01.rst
