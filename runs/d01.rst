@@ -49,7 +49,7 @@ With the trimmed abstract, detailed routing ended with no violation, in
    fail port_buffers: 16 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
 
 The hold misses came from the flow's own names. Cells and nets that the
-clock steps added shared one name (``scan_clk_delay_0`` for both), and
+clock steps added had one name in common (``scan_clk_delay_0`` for both), and
 ``u_core_clk_mux.u_mux_scan_clk_buffer`` carried a dot. The sign-off timer
 could not place their parasitics and timed those clock nets without wire,
 which put the core tree about 35 ps early in shift mode against the register
