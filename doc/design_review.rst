@@ -78,7 +78,8 @@ listed in the testbench's own README.
      - medium
      - IR is fed over the block's M9 supply pins, and the bump-to-grid drop
        is the chip's share. The macro row gets denser M7 and M8 straps.
-     - sign-off ``ir`` check (not yet run)
+     - sign-off ``ir`` check, run s02: 5.19% on VDD and 4.56% on VSS at the
+       SRAMs, still open
    * - 8
      - The planned cell count forces RX_LANES to 12, where the sixteen-lane
        workload cannot be built.
@@ -93,7 +94,8 @@ listed in the testbench's own README.
      - Macro clock pins, and any early port registers, hang on an upper tree
        node chosen for the planned offset. Leaf buffers serve only late
        offsets.
-     - post-tree latency report (not yet run)
+     - ``make targets``, run d07: SRAM clocks at -69.8 to -62.2 ps, other
+       sinks at most 303 ps of insertion delay at SS
    * - 10
      - Transmit lanes that choose skip or payload independently can put
        different rows between two sync words, so a far-end receiver that
@@ -131,7 +133,7 @@ listed in the testbench's own README.
      - Port delays count from the mean clock arrival at the port registers
        (the sign-off command's reference). The integration notes give that
        arrival to chip integration as a requirement on the PHY clocks.
-     - sign-off ``clocks`` and ``slack`` checks (not yet run)
+     - sign-off ``clocks`` and ``slack`` checks, run s02 (pass)
    * - 14
      - A core reset shorter than a ``reg_clk`` period can be missed by the
        register side while a status read is pending, and the port hangs.
