@@ -125,11 +125,17 @@ $(BUILD)/grt.done: $(BUILD)/grt.inputs
 	$(call stage_timing,grt,$(ORFS_RESULTS)/5_1_grt.odb,global_routing,1)
 	touch $@
 
-# detailed route and fill, timed on extracted parasitics
+# detailed route on the run-time copy of the SRAM abstract, a second pass of
+# the router on the kit's own abstract, and fill, timed on extracted
+# parasitics
 route: $(BUILD)/route.done
 
-$(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl
+$(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl flow/macro_eco.tcl
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
+	$(ORFS) $(ORFS_RESULTS)/5_2_route.odb
+	ODB=$(ORFS_RESULTS)/5_2_route.odb DEF=$(BUILD)/route_abstract.def $(call run_layout,flow/write_def.tcl)
+	DEF=$(BUILD)/route_abstract.def ODB=$(ORFS_RESULTS)/5_2_route.odb REPORT=$(BUILD)/route_macro_drc.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/macro_eco.tcl) > $(BUILD)/route_macro_eco.log 2>&1
 	$(ORFS) route
 	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1

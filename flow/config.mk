@@ -22,8 +22,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_SS_nldm_220122.
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLOCK_BUFFER_LIB)_FF_nldm_220122.lib.gz $(SRAM_LIB)
 # The SRAM abstract's M4 supply stripes end 24 nm from its signal pins, inside
 # the end-of-line keep-out of every wire that reaches a pin, which left 2,607
-# router violations at the pin columns. The flow reads a run-time copy whose
-# stripes start 0.12 um in, written by macro_lef.py at the floorplan step.
+# router violations at the pin columns. The flow routes on a run-time copy
+# whose stripes start 0.12 um in and whose pin column is blocked on M5,
+# written by macro_lef.py at the floorplan step, and the route step then
+# mends the wires against the kit's abstract.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(BUILD_DIR)/fakeregfile_128x64.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 export ADDITIONAL_LIBS = $(CLOCK_BUFFER_LIB)_SS_nldm_220122.lib.gz $(SRAM_LIB)
@@ -78,6 +80,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair keeps 20 ps of setup in hand, so that hold buffers stop short of the
+# tx_req inputs' 326 ps budget. Without it four hold buffers, 160 ps at SS,
+# left 7 ps of setup at sign-off on paths that met hold by 46 ps at FF.
+export SETUP_SLACK_MARGIN = 20
 
 # routing
 export MIN_ROUTING_LAYER = M2
