@@ -19,7 +19,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 
 LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
-FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.py flow/layer_rc.tcl flow/post_floorplan.tcl \
+
+# outline of a netlist, as typed into flow/config.mk at the RTL freeze
+outline: $(NETLIST)
+	python3 scripts/outline.py $(NETLIST) --liberty $(LIBERTY_SLOW) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --utilization 0.54 --aspect 1.6
+FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
 CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
@@ -53,9 +58,6 @@ $(BUILD)/floorplan.inputs: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(SIGNOFF_MODE))
 
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
-	python3 flow/outline.py $(NETLIST) --liberty $(LIBERTY_SLOW) \
-	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --utilization 0.54 --aspect 1.6 \
-	  --output $(BUILD)/outline.mk
 	python3 flow/macro_lef.py $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --supply-start 0.120 \
 	  --output $(BUILD)/fakeregfile_128x64.lef
 	rm -rf $(ORFS_WORK)
@@ -187,7 +189,7 @@ signoff:
 # checks
 check: $(BUILD)/place.done
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
-	  --outline $(BUILD)/outline.mk --config flow/config.mk --limits signoff/$(DESIGN).limits.toml \
+	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
@@ -274,5 +276,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench test image clean views signoff FORCE

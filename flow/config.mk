@@ -41,9 +41,11 @@ export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export SCAN_CHAINS = 16
 
 # floorplan
-# DIE_AREA and CORE_AREA come from the outline that the project's Makefile
-# derives from the synthesized netlist.
-include $(BUILD_DIR)/outline.mk
+# Outline frozen with the RTL: the frozen netlist's cells, every flop at its
+# scan twin's area, and the eight SRAMs at 54% of the core, with the die at
+# 1.6:1 (scripts/outline.py).
+export DIE_AREA = 0 0 205.956 128.520
+export CORE_AREA = 2.160 2.160 203.796 126.360
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5

@@ -132,24 +132,35 @@ def lane_order(pins, word, flag, width):
     return order
 
 
-def check_outline(check, floorplan, outline, dbu):
-    xlo, ylo, xhi, yhi = floorplan["die"]
-    width = (xhi - xlo) / dbu
-    height = (yhi - ylo) / dbu
-    aspect = float(outline["FLOORPLAN_ASPECT"])
-    check.figure("die width x height um", f"{width:.1f} x {height:.1f}", width > height,
+def check_outline(check, floorplan, config, limits, targets, dbu):
+    die = [round(value / dbu, 3) for value in floorplan["die"]]
+    typed = [float(value) for value in config["DIE_AREA"].split()]
+    check.figure("die as typed in the settings", " ".join(f"{value:.3f}" for value in die),
+                 all(abs(a - b) < 0.001 for a, b in zip(die, typed)), "DIE_AREA " + config["DIE_AREA"])
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    aspect = targets["floorplan"]["aspect"]
+    tolerance = targets["floorplan"]["aspect_tolerance"]
+    check.figure("die width x height um", f"{width:.3f} x {height:.3f}", width > height,
                  "long edges north and south")
-    check.figure("die aspect ratio", f"{width / height:.3f}", abs(width / height - aspect) <= 0.01, f"{aspect} +- 0.01")
+    check.figure("die aspect ratio", f"{width / height:.3f}", abs(width / height - aspect) <= tolerance,
+                 f"{aspect} +- {tolerance}")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        check.figure("die area um2", f"{width * height:.1f}", False, "a die_area_um2 goal in the limits")
+        return
+    check.figure("die area um2", f"{width * height:.1f}", width * height <= goals[0]["max"],
+                 f"at most {goals[0]['max']}")
 
 
-def check_utilization(check, floorplan, outline, sizes, dbu):
-    core = [float(value) for value in outline["CORE_AREA"].split()]
+def check_utilization(check, floorplan, config, targets, sizes, dbu):
+    core = [float(value) for value in config["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     rows = floorplan["rows"]
     row_box = [min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
                max(r[2] for r in rows) / dbu, max(r[3] for r in rows) / dbu]
     inside = all(abs(a - b) <= 2.0 for a, b in zip(row_box, core))
-    check.figure("rows within the core outline", "yes" if inside else "no", inside, "core " + outline["CORE_AREA"])
+    check.figure("rows within the core outline", "yes" if inside else "no", inside, "core " + config["CORE_AREA"])
 
     cell_area = 0.0
     macro_area = 0.0
@@ -163,10 +174,11 @@ def check_utilization(check, floorplan, outline, sizes, dbu):
             macro_area += area
         elif "WELLTAP" not in size["class"]:
             cell_area += area
-    target = float(outline["FLOORPLAN_UTILIZATION"])
+    target = targets["utilization"]["start_pct"] / 100
+    tolerance = targets["utilization"]["start_tolerance_pct"] / 100
     utilization = (cell_area + macro_area) / core_area
-    check.figure("start utilization", f"{utilization:.4f}", abs(utilization - target) <= 0.015,
-                 f"{target} +- 0.015")
+    check.figure("start utilization", f"{utilization:.4f}", abs(utilization - target) <= tolerance,
+                 f"{target:.3f} +- {tolerance:.3f}")
     return core_area
 
 
@@ -187,8 +199,8 @@ def report_placed_area(check, placed, sizes, core_area):
     check.figure("placed utilization", f"{(cell_area + macro_area) / core_area:.4f}", True, "recorded")
 
 
-def check_macros(check, placed, sizes, outline, config, dbu):
-    core = [float(value) for value in outline["CORE_AREA"].split()]
+def check_macros(check, placed, sizes, config, dbu):
+    core = [float(value) for value in config["CORE_AREA"].split()]
     core_width = core[2] - core[0]
     core_middle_y = (core[1] + core[3]) / 2
     macros = {}
@@ -412,26 +424,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--outline", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--targets", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     check = Check()
     sizes = read_lef_sizes(args.lef)
-    outline = read_make_variables(args.outline)
     config = read_make_variables(args.config)
     with open(args.limits, "rb") as stream:
         limits = tomllib.load(stream)
+    with open(args.targets, "rb") as stream:
+        targets = tomllib.load(stream)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
     dbu = placed["dbu"]
 
-    check_outline(check, placed, outline, dbu)
-    core_area = check_utilization(check, floorplan, outline, sizes, dbu)
+    check_outline(check, placed, config, limits, targets, dbu)
+    core_area = check_utilization(check, floorplan, config, targets, sizes, dbu)
     report_placed_area(check, placed, sizes, core_area)
-    check_macros(check, placed, sizes, outline, config, dbu)
+    check_macros(check, placed, sizes, config, dbu)
     check_pins(check, placed, dbu, config)
     check_layers(check, config, limits, placed)
     check_chains(check, placed, config)

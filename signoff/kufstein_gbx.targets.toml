@@ -15,6 +15,10 @@ offset_limit_ps = 150
 hold_buffer_area_pct = 8.0
 slvt_instances_pct = 25.0
 
+[floorplan]
+aspect = 1.6
+aspect_tolerance = 0.01
+
 [utilization]
 start_pct = 54.0
 start_tolerance_pct = 1.5

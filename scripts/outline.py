@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Derive the die and core outline from the first scan netlist's cell area."""
+"""Derive the die and core outline from a netlist's cell area, for flow/config.mk."""
 
 import argparse
 import gzip
@@ -74,7 +74,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
-    parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -106,20 +105,12 @@ def main():
     die_width = core_width + 2 * MARGIN
     die_height = core_height + 2 * MARGIN
 
-    with open(args.output, "w") as stream:
-        stream.write(f"# written by flow/outline.py from {args.netlist}\n")
-        stream.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
-        stream.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} "
-                     f"{MARGIN + core_width:.3f} {MARGIN + core_height:.3f}\n")
-        stream.write(f"export FLOORPLAN_UTILIZATION = {args.utilization}\n")
-        stream.write(f"export FLOORPLAN_ASPECT = {args.aspect}\n")
-        stream.write(f"export FLOORPLAN_CELL_AREA = {cell_area:.1f}\n")
-        stream.write(f"export FLOORPLAN_MACRO_AREA = {macro_area:.1f}\n")
-
     print(f"cells {sum(counts.values())}, scan flops {scan_flops}, "
           f"standard-cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2")
     print(f"core {core_width:.3f} x {core_height:.3f} um, die {die_width:.3f} x {die_height:.3f} um, "
           f"aspect {die_width / die_height:.3f}, utilization {(cell_area + macro_area) / (core_width * core_height):.4f}")
+    print(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}")
+    print(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {MARGIN + core_width:.3f} {MARGIN + core_height:.3f}")
 
 
 if __name__ == "__main__":
