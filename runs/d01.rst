@@ -83,6 +83,47 @@ On these long nets the router's timer puts the far-end slew at about half of
 what the sign-off timer finds (174 against 351 ps on a gate's test enable,
 from the same parasitics), so repair by slew alone cannot see them.
 
+d08 and d09
+-----------
+
+The whole sign-off run on d07 found 12 spacing markers at the SRAM pin
+columns, because it reads the kit's abstract, whose stripes the router's
+copy had hidden:
+
+.. code-block:: text
+
+   Metal Spacing/M4: VDD and _016948_ at 94.197 67.932 um
+   Metal Spacing/M4: VSS and net6618 at 61.350 79.764 um
+
+In most of them a wire or via ends within the 72 nm that a wide stripe asks
+of its neighbours, and in some the router reached a pin with a via from M5
+whose M4 enclosure stands 13 nm from a stripe. Drawing the real stripes back
+into the copy as obstructions gave 3,009 router violations. An M5
+obstruction over the pin column, which makes the router reach every pin
+along M4, left one marker against the kit's abstract.
+
+* d08: the route is made on the copy with that M5 obstruction, and then
+  checked and mended by a second pass of the router on the kit's own
+  abstract (``flow/macro_eco.tcl``), which took 6 s and left no violation.
+  The sign-off routing check then found nothing. Setup at sign-off fell to
+  +6.7 ps on ``tx_req[2]``, whose path carried four hold buffers (163 ps at
+  SS) and still met hold by 46 ps at FF.
+* d09: repair keeps 20 ps of setup in hand (``SETUP_SLACK_MARGIN``), so that
+  hold repair stops short of the ``tx_req`` budget.
+* d10: d09 rebuilt from the committed flow (commit ``bd3ee3d``, outline
+  typed into the settings). Its timing reports equal d09's, and sign-off
+  passed routing (0 markers against the kit's abstract), DRC and LVS on it
+  (``signoff run --only drc,lvs,routing``, 17 minutes):
+
+  .. code-block:: text
+
+     PASS  lvs          7 of 7 items passed, 236 s
+     PASS  drc          3 of 3 items passed, 770 s
+     FAIL  routing      5 of 6 items passed, 1019 s
+             fail pending/rules/Metal_Spacing/M4: nothing fails under the pending row
+
+  The one failure is the pending row itself, which was then removed.
+
 Results
 -------
 
@@ -91,65 +132,70 @@ Results
 
    * - Figure
      - d02
-     - d04
      - d07
+     - d09
    * - setup WNS, func SS (ps)
      - +33.2
-     - +32.3
      - +13.0
+     - +42.2
    * - hold WNS, func SS / FF (ps)
      - +33.8 / +10.1
-     - +35.4 / +10.6
      - +34.7 / +10.3
+     - +37.7 / +11.2
    * - hold WNS, shift SS / FF (ps)
      - +13.5 / +3.5
-     - +8.2 / +4.9
      - +1.5 / +2.6
-   * - router violations
-     - 0
-     - 0
-     - 0
-   * - global route overflow (edges over adjusted capacity)
+     - +15.5 / +4.7
+   * - router violations, against the kit's abstract
+     - 0, 12
+     - 0, 12
+     - 0, 0
+   * - global route, edges over the adjusted capacity
      - 4
      - 3
-     - 3, then 1 after the shift-mode repair
+     - 5
    * - cells, standard-cell area (um2)
      - 73,930, 12,169.2
-     - 75,196, 12,255.4
      - 75,543, 12,257.2
+     - 74,976, 12,264.7
    * - hold buffers, area (um2)
      - 3,429, 312.5
-     - 4,231, 382.2
      - 4,566, 408.9
+     - 4,087, 370.3
    * - sign-off setup / hold slack (ps)
      - +42.8 / -7.9
-     - +34.0 / +9.0
      - +11.3 / +3.6
+     - +44.5 / +9.6
    * - sign-off slew misses
      - 16
-     - 7
+     - 0
      - 0
 
-In d07, sign-off passed slack (42 items), electrical (13 items) and clocks
-(13 items). Its clock figures are a mean arrival of 286.8 ps for
-``core_clk`` at SS and 342.6 ps for ``scan_clk`` in shift mode, 60.9 ps of
-clock skew, 16.1 ps of port skew and a clock slew of 34.1 ps. Its
-worst setup path is ``tx_req[0]`` into its port register: four hold buffers
-(152 ps at SS) sit on it, because the input's hold counts from the mean
-clock arrival and the register's clock is timed late at FF. The worst hold
-path is ``scan_in[3]`` into the first flop of its chain in shift mode.
+Every global route ended with its extra edges one track over the adjusted
+capacity and free tracks left, which detailed routing absorbed.
 
-``make gds`` takes about five minutes from the floorplan, with the timing
+In d09, sign-off passed slack (42 items), electrical (13), clocks (13),
+macros (7) and routing, whose only failure is the pending row for the
+markers that d08 removed. Its worst setup paths are still the ``tx_req``
+inputs into their port registers (+44.5 ps at SS). Its worst hold paths are 10.3 ps in func mode at
+FF and 9.6 ps in shift mode at FF, where the scan inputs' hold counts from
+the mean clock arrival of both trees. Its clock figures are a mean arrival
+of 281.9 ps for ``core_clk`` at SS and 332.5 ps for ``scan_clk`` in shift
+mode, 58.8 ps of clock skew, 17.6 ps of port skew and a clock slew of
+27.5 ps.
+
+``make gds`` takes about six minutes from the floorplan, with the timing
 reports, and two builds from the floorplan gave the same DEF. Detailed
-routing itself takes 11 s.
+routing itself takes about 15 s and the second pass 6 s.
 
-The hold buffers take 3.3% of the standard-cell area: 2,727 from the func
-repair after the tree, 411 from the shift repair, and 1,428 from the repairs
-at global route, most of them on scan inputs in both modes. 1,283 instances
-are LVT (the clock tree and some repair buffers), none is SLVT. Wire length
-is 463,522 um with 733,189 vias.
+The hold buffers take 3.0% of the standard-cell area: 2,755 (237.3 um2)
+from the func repair after the tree, 235 (34.8 um2) from the shift repair,
+and 1,097 (98.2 um2) from the repairs at global route, most of them on scan
+inputs in both modes. 1,381 instances are LVT (the clock tree and some
+repair buffers), none is SLVT. Wire length is 461,872 um with 730,919 vias,
+M2 to M7 only.
 
-Clock tree and schedule after routing (d07):
+Clock tree and schedule after routing (d09, the flow's timer):
 
 .. list-table::
    :header-rows: 1
@@ -158,30 +204,33 @@ Clock tree and schedule after routing (d07):
      - SS
      - FF
    * - ``core_clk`` insertion delay, unscheduled sinks (ps)
-     - 275.0 to 293.6
-     - 150.1 to 165.5
+     - 269.6 to 298.6
+     - 150.3 to 168.8
    * - ``core_clk`` skew (ps)
-     - 18.6
-     - 15.5
+     - 29.0
+     - 18.4
    * - ``reg_clk`` insertion delay (ps)
-     - 139.0 to 141.9
-     - 72.7 to 76.3
+     - 145.6 to 151.5
+     - 77.0 to 81.6
    * - ``scan_clk`` insertion delay, shift mode (ps)
-     - 327.9 to 353.4
-     - 182.6 to 200.6
+     - 318.3 to 347.3
+     - 175.1 to 199.7
    * - macro clocks, mean and range (planned -60 at SS)
-     - -59.9, -64.0 to -56.2
-     - -36.1, -40.9 to -31.2
+     - -56.9, -63.9 to -44.1
+     - -33.7, -39.0 to -22.3
    * - crossbar register (planned 0)
-     - -1.4, -4.7 to +1.9
-     - +0.1, -2.8 to +4.2
+     - +1.3, -0.6 to +3.3
+     - +1.6, -1.8 to +5.2
    * - transmit port registers (planned 0)
-     - +0.9, -6.0 to +7.6
-     - +0.8, -6.5 to +6.1
+     - -0.0, -6.9 to +17.7
+     - +0.2, -5.6 to +10.4
 
-Not checked: the sign-off command's layout and deck items, DRC and LVS of
-the GDS, and IR drop. Shift mode puts ``scan_clk`` 353 ps into the
-tree at SS, over 350 ps, because it crosses the die from the west edge; the
-insertion limit is read as one on the functional clocks. The margins left
-at sign-off are thin: 11.3 ps of setup on ``tx_req`` and 3.6 ps of hold on
-``scan_in`` in shift mode.
+One of the four macro clock buffers lands 16 ps late of its plan after
+routing (-44.1 ps), inside the 20 ps that the schedule allows. An offset
+built from tree delay scales with the tree, so the macro offset at FF is
+about the SS one times the ratio of the mean insertion delays (158 / 280).
+
+Not checked: the sign-off command's deck items, DRC and LVS of this GDS,
+and IR drop, which the whole run on d07 failed at the SRAMs. Shift mode
+puts ``scan_clk`` up to 347 ps into the tree at SS, 3 ps under the 350 ps
+limit, because it crosses the die from the west edge.

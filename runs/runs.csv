@@ -20,3 +20,6 @@ d06,2026-12-20,uncommitted,final,34.4,0.0,4.7,,0,,,slews held to half the limit 
 d07,2026-12-20,0617e01,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters beside the muxes; test-mode nets cut at 60 um; sign-off slack and electrical passed (setup +11.3 ps and hold +3.6 ps there)
 s01,2026-12-20,uncommitted,sign-off (all but function),42.8,0.0,-7.9,n/a,13,12169,,netlist unreadable on clashing clock-step names; shift hold and slews missed; see s01.rst
 s02,2026-12-20,0617e01,sign-off (whole),11.3,0.0,3.6,n/a,12,12257,75543,25 checks passed; ir (VDD 5.19% VSS 4.56%) and 12 M4 spacing markers failed; see s01.rst
+d08,2026-12-20,uncommitted,final,7.5,0.0,8.9,,0,,,route on the abstract copy with M5 blocked over the pin columns then mended against the kit's abstract; sign-off routing clean; sign-off setup +6.7 ps on tx_req
+d09,2026-12-20,uncommitted,final,42.2,0.0,4.7,5,0,12264.7,74976,repair keeps 20 ps of setup; sign-off slack electrical routing and macros pass (setup +44.5 ps and hold +9.6 ps there)
+d10,2026-12-20,bd3ee3d,final,42.2,0.0,4.7,5,0,12264.7,74976,d09 rebuilt from committed files with the same DEF figures; sign-off lvs drc and routing passed (0 router markers against the kit's abstract); see d01.rst
