@@ -451,7 +451,7 @@ Size
 ----
 
 ``RX_LANES`` may be 12 to 16, and was set to the value whose synthesized cell
-count comes nearest the planned 50,000 cells.
+count comes nearest the first estimate of 50,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -465,13 +465,20 @@ count comes nearest the planned 50,000 cells.
      - 15,667
      - trial synthesis, r01
    * - 12
-     - 61,904
-     - 13,921
-     - p07
+     - 65,142
+     - 15,005
+     - synthesis of the frozen RTL, d10
+
+The planned size of the block is therefore 65,142 synthesized cells, about
+75,000 after scan, the clock tree and repair (74,976 in layout run d10). The
+specification's cell limit of 100,000 is a ceiling at twice the first
+estimate. Twelve lanes at 12.5 Gb/s offer 12 x 12.5 x 64/67 x 124/128 =
+138.8 Gb/s of payload, against the specification's throughput goal of
+138.0 Gb/s.
 
 A receive lane takes about 1,700 cells, so every value from 12 to 16 gives
-more than 50,000 and twelve is the nearest. At twelve lanes the block is 24%
-above the planned size. Run r01 traced the cells beyond the plan's estimate
+more than 50,000 and twelve is the nearest. At twelve lanes the block is 30%
+above the first estimate. Run r01 traced the cells beyond the plan's estimate
 to three places. The
 control-flag banks of the deskew buffers take about 4,500 cells, because each
 of the 1,024 flag bits is a flop with a write enable and a share of a 128:1
@@ -580,12 +587,27 @@ so the macro pins land on M4 tracks.
      - R0
      - 7
 
-Positions are those of run p07's core. For N = 9 and N = 10, lanes 8 and 9
-move to macros 2 and 3 (see Deskew buffers). The pair positions were derived
-for sixteen receive lanes, where each pair stands midway between the lanes
-that its macros hold. At twelve lanes, lanes 8 to 11 lie east of their
-macros, and after placement the macros' address and data inputs still had
-207 ps of slack (run p07, an estimate on the typical-only SRAM view).
+Positions are those of the frozen outline. For N = 9 and N = 10, lanes 8 and
+9 move to macros 2 and 3 (see Deskew buffers).
+
+The pair positions were first derived for sixteen receive lanes, where each
+pair stands midway between the pin groups of the lanes that its macros hold.
+With twelve lanes the south edge carries twelve groups of 68 pins, lane l
+centred at (2l + 1) / 24 of the width. Macro m holds lanes m and m + 8 for
+m < 4, centred together at (2m + 9) / 24, and lane m alone for m >= 4, at
+(2m + 1) / 24. Macros m and m + 4 therefore want the same place (0.375,
+0.458, 0.542 and 0.625 of the width), while the row puts the macro centres at
+0.28 to 0.72 of it, 20 to 30 um east or west of those places. Every macro
+feeds the crossbar, whose read registers sit at 0.51 to 0.55 of the width.
+
+The row was kept, because neither the paths nor routing call for a change.
+In layout run d10 the write inputs (data, address and enable) met setup by
+104 ps or more at SS, the read outputs by 451 ps or more, and the block's
+worst setup paths were the ``tx_req`` inputs. Global routing ended with 5
+edges one track over the adjusted capacity, which detailed routing absorbed.
+Reordering the macros as pairs (0, 4), (1, 5), (2, 6) and (3, 7) would
+shorten the write wires by about 25 um each and gains nothing that a report
+shows. These are estimates on the typical-only SRAM view.
 
 Every macro has a 1 um halo. The pin channel of a pair is 7.56 um wide (the
 flow's 7.6 um, rounded to the 0.048 um grid). A soft blockage covers it

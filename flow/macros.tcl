@@ -29,9 +29,10 @@ set macro_height [expr {[[[lindex $macros 0 1] getMaster] getHeight] / double($d
 set row_y [expr {$core_y + round(($core_height - $macro_height) / 2 / 2.16) * 2.16}]
 
 # Pairs stand in index order across the middle half of the core, pair k
-# centred at (4k + 10) / 32 of the width. With sixteen receive lanes that is
-# midway between the port registers of lanes m and m + 8, which macro m holds.
-# The even macro is mirrored so that both face the pair's pin channel.
+# centred at (4k + 10) / 32 of the width, and the even macro is mirrored so
+# that both face the pair's pin channel. At twelve receive lanes this puts
+# each macro 20 to 30 um from its write lanes, which the write paths' slack
+# covers.
 foreach {even odd} $macros {
   set pair [expr {[lindex $even 0] / 2}]
   set centre [expr {$core_x + (4 * $pair + 10) / 32.0 * $core_width}]
