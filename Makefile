@@ -139,15 +139,33 @@ $(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl flow/macro_eco.tcl
 	DEF=$(BUILD)/route_abstract.def ODB=$(ORFS_RESULTS)/5_2_route.odb REPORT=$(BUILD)/route_macro_drc.rpt \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/macro_eco.tcl) > $(BUILD)/route_macro_eco.log 2>&1
 	$(ORFS) route
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
 	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	touch $@
 
+# ECO on the routed database: hold, slew and capacitance misses mended one
+# mode at a time, each on parasitics extracted after the last change
+eco: $(BUILD)/eco.done
+
+$(BUILD)/eco.done: $(BUILD)/route.done flow/eco.tcl flow/extract.tcl flow/config.mk
+	cp $(ORFS_RESULTS)/5_route_before_eco.odb $(ORFS_RESULTS)/5_route.odb
+	for mode in func shift; do \
+	  ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/eco_$$mode.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call run_layout,flow/extract.tcl) > $(BUILD)/eco_extract_$$mode.log 2>&1 || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
+	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$mode.spef || exit 1; \
+	done
+	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/eco.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout,flow/extract.tcl) > $(BUILD)/eco_extract.log 2>&1
+	$(call stage_timing,eco,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,1)
+	touch $@
+
 # final report, GDS and the hand-off files: GDS, DEF, netlist and SDC
 gds: $(BUILD)/gds.done
 
-$(BUILD)/gds.done: $(BUILD)/route.done flow/write_def.tcl
+$(BUILD)/gds.done: $(BUILD)/eco.done flow/write_def.tcl
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) finish
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -277,4 +295,4 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views signoff FORCE
+	model-tests bench test image clean views signoff eco FORCE

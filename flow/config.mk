@@ -92,6 +92,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# ECO
+# The flow's timer reads hold in shift mode at FF about 5 ps worse than
+# sign-off, and in func mode about 1 ps better. Hold is mended to 15 ps.
+export ECO_HOLD_MARGIN = 15
+export ECO_SETUP_MARGIN = 20
+
 # fill
 # Gaps beside the LVT clock buffers need LVT fillers.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
