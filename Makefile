@@ -157,27 +157,40 @@ $(BUILD)/gds.done: $(BUILD)/route.done flow/write_def.tcl
 	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
 	touch $@
 
-# hand-off views: GDS, netlist, SDC, SPEF, abstract LEF and a timing model a
-# corner, each corner in its own session from constraints without driving cells
+# hand-off views: GDS, netlist, SPEF, abstract LEF, a timing model a corner
+# and the constraints of each mode
+# Each timing model is written in a session of its own, from constraints
+# without driving cells. With both corners loaded the FF model takes the SS
+# clock-to-output, and a driving cell on the clock port adds its delay to
+# every arc. The kit's extraction rules hold one model, so one SPEF serves
+# both corners.
 VIEWS := $(BUILD)/views
 VIEWS_SDC := $(BUILD)/views.sdc
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF := $(ORFS_RESULTS)/6_final.spef
 corner_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-VIEWS_ENV = ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef SDC_FILE=$(VIEWS_SDC) \
-	SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
+VIEWS_ENV = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
 
-views: $(BUILD)/gds.done flow/write_views.tcl
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.tcl $(SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/final.sdc $(VIEWS)/$(DESIGN).sdc
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FINAL_SPEF) $(VIEWS)/$(DESIGN).spef
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS_SDC)
 	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,SLOW)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_SS.lib LEF=$(VIEWS)/$(DESIGN).lef \
-	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_SS.log 2>&1 || { tail -20 $(BUILD)/views_SS.log; exit 1; }
+	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/SS.log 2>&1 || { tail -20 $(VIEWS)/SS.log; exit 1; }
 	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,FAST)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_FF.lib \
-	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_FF.log 2>&1 || { tail -20 $(BUILD)/views_FF.log; exit 1; }
+	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/FF.log 2>&1 || { tail -20 $(VIEWS)/FF.log; exit 1; }
+	@for mode in func shift; do \
+	  ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) SIGNOFF_MODE=$$mode LIBERTY="$(call corner_liberty,SLOW)" \
+	    MODE_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc $(call run_layout,flow/write_mode_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
 	@ls -l $(VIEWS)
+	touch $@
 
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
