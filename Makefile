@@ -192,6 +192,40 @@ $(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.
 	@ls -l $(VIEWS)
 	touch $@
 
+# Read-back of the views as chip integration reads them: the LEF and each
+# corner's model in the layout tool, and the model alone in the static
+# timer, each under a wrapper netlist, against the routed block's own port
+# timing.
+VIEWS_CHECK := $(BUILD)/views_check
+VIEWS_TOLERANCE_PS := 5
+WRAPPER_TOP := $(DESIGN)_wrapper
+
+# $(1): corner, $(2): its library list
+define views_check_corner
+	SIDE=block CORNER=$(1) LIBERTY="$(2)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) \
+	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/block_$(1).tsv \
+	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/block_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$(1).log; exit 1; }
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib LEF=$(VIEWS)/$(DESIGN).lef \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) \
+	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/model_$(1).tsv \
+	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/model_$(1).log; exit 1; }
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v \
+	  WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/timer_$(1).tsv \
+	  sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/timer_$(1).log; exit 1; }
+endef
+
+views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.py scripts/views_compare.py
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_wrapper.py $(VIEWS)/$(DESIGN).v --block $(DESIGN) --top $(WRAPPER_TOP) \
+	  --output $(VIEWS_CHECK)/$(WRAPPER_TOP).v
+	$(call views_check_corner,SS,$(call corner_liberty,SLOW))
+	$(call views_check_corner,FF,$(call corner_liberty,FAST))
+	python3 scripts/views_compare.py --block $(VIEWS_CHECK)/block_SS.tsv $(VIEWS_CHECK)/block_FF.tsv \
+	  --model $(VIEWS_CHECK)/model_SS.tsv $(VIEWS_CHECK)/model_FF.tsv \
+	  --timer $(VIEWS_CHECK)/timer_SS.tsv $(VIEWS_CHECK)/timer_FF.tsv \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
+
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
 signoff:
@@ -290,4 +324,4 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views signoff FORCE
+	model-tests bench test image clean views views-check signoff FORCE
