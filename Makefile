@@ -226,6 +226,21 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 	  --timer $(VIEWS_CHECK)/timer_SS.tsv $(VIEWS_CHECK)/timer_FF.tsv \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
 
+# generated tables of the documents, from the final routed database: the
+# skew schedule's arrivals at SS and FF
+DOC_TABLES := $(BUILD)/doc_tables
+
+doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py
+	rm -rf $(DOC_TABLES)
+	mkdir -p $(DOC_TABLES)
+	CORNER=SS LIBERTY="$(call corner_liberty,SLOW)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
+	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_SS.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
+	  > $(DOC_TABLES)/skew_SS.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_SS.log; exit 1; }
+	CORNER=FF LIBERTY="$(call corner_liberty,FAST)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
+	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_FF.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
+	  > $(DOC_TABLES)/skew_FF.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_FF.log; exit 1; }
+	python3 scripts/skew_table.py --slow $(DOC_TABLES)/skew_SS.tsv --fast $(DOC_TABLES)/skew_FF.tsv --output doc/skew_schedule.rst
+
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
 signoff:
@@ -324,4 +339,4 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views views-check signoff FORCE
+	model-tests bench test image clean views views-check doc-tables signoff FORCE
