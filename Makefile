@@ -227,10 +227,10 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
 
 # generated tables of the documents, from the final routed database: the
-# skew schedule's arrivals at SS and FF
+# skew schedule's arrivals at SS and FF and the hold buffers
 DOC_TABLES := $(BUILD)/doc_tables
 
-doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py
+doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py scripts/hold_buffers.py
 	rm -rf $(DOC_TABLES)
 	mkdir -p $(DOC_TABLES)
 	CORNER=SS LIBERTY="$(call corner_liberty,SLOW)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
@@ -240,6 +240,14 @@ doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py
 	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_FF.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
 	  > $(DOC_TABLES)/skew_FF.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_FF.log; exit 1; }
 	python3 scripts/skew_table.py --slow $(DOC_TABLES)/skew_SS.tsv --fast $(DOC_TABLES)/skew_FF.tsv --output doc/skew_schedule.rst
+	@for stage in 4_1_cts 4_cts 5_1_grt 6_final; do \
+	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
+	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets signoff/$(DESIGN).targets.toml \
+	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
+	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
+	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv --output doc/hold_buffers.rst
 
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
