@@ -227,10 +227,11 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
 
 # generated tables of the documents, from the final routed database: the
-# skew schedule's arrivals at SS and FF and the hold buffers
+# skew schedule's arrivals at SS and FF, the hold buffers and the PHY pin
+# orders
 DOC_TABLES := $(BUILD)/doc_tables
 
-doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py scripts/hold_buffers.py
+doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
 	rm -rf $(DOC_TABLES)
 	mkdir -p $(DOC_TABLES)
 	CORNER=SS LIBERTY="$(call corner_liberty,SLOW)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
@@ -248,6 +249,7 @@ doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py sc
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
 	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv --output doc/hold_buffers.rst
+	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
 
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
@@ -256,12 +258,16 @@ signoff:
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
 	$(MAKE) scan-sim targets xcheck
 
-# checks
+# checks: floorplan, scan and the PHY pin orders against their tables
+# Both checks run, and either fails the target.
 check: $(BUILD)/place.done
+	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
 	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
+	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table doc/pin_order.rst || status=1; \
+	exit $$status
 
 early: $(BUILD)/place.done
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/ci/early
