@@ -1,7 +1,7 @@
 Kufstein-GBX integration notes
 ==============================
 
-``kufstein_gbx`` is a flat ASAP7 block of 200.93 × 125.55 um (run p07) that
+``kufstein_gbx`` is a flat ASAP7 block of 205.956 × 128.520 um that
 sits between the receive PHYs on its south edge and the transmit PHYs on its
 north edge. It runs on ``core_clk``, with its register port on ``reg_clk``.
 These notes give what chip integration needs to place, clock, power and test
@@ -54,28 +54,38 @@ and stages exchange the design as DEF.
      - available
    * - clock tree with the skew schedule
      - ``cts``
-     -
-     - planned
+     - ``build/kufstein_gbx/cts_timing_*.rpt``
+     - available
    * - routed design, SPEF and the achieved clock arrivals
      - ``route``
-     -
-     - planned
-   * - GDS
+     - ``build/kufstein_gbx/route_timing_*.rpt``
+     - available
+   * - GDS, final DEF, netlist and SDC
      - ``gds``
-     -
-     - planned
-   * - LEF, Liberty for each corner, final netlist and SDC
+     - ``build/kufstein_gbx/final.*``
+     - available
+   * - hand-off views (see `Views`_)
      - ``views``
-     -
-     - planned
+     - ``build/kufstein_gbx/views/``
+     - available
+   * - read-back of the views
+     - ``views-check``
+     - ``build/kufstein_gbx/views_check/port_timing.rst``
+     - available
+   * - skew schedule, hold-buffer and pin order tables
+     - ``doc-tables``
+     - :doc:`skew_schedule`, :doc:`hold_buffers`, :doc:`pin_order`
+     - available
    * - full sign-off from a clean checkout
      - ``signoff``
      -
      - planned
 
-The skew schedule (``flow/skew_schedule.tcl``, with the reason for each
-offset) is in the repository. Its achieved arrivals and the hold-buffer area
-will be delivered with the routed design.
+The skew schedule, with the reason for each offset, is in
+``flow/skew_schedule.tcl``. Its planned and achieved arrivals, the hold
+buffers and both PHY pin orders are tables generated from the final routed
+database by ``make doc-tables``. Figures in these notes come from layout run
+d10 unless another run is named.
 
 Pins
 ----
@@ -91,35 +101,37 @@ followed by its valid or request.
    * - Edge
      - Pin k from the west or south end
      - Pins
-     - Spacing
+     - Mean spacing
    * - south
      - lane l = k div 68 and b = k mod 68, ``rx_word[67l+b]`` for b < 67
        and ``rx_valid[l]`` for b = 67
      - 816
-     - 0.241 um
+     - 0.247 um
    * - north, k < 272
      - lane j = k div 68 and b = k mod 68, ``tx_word[67j+b]`` for b < 67
        and ``tx_req[j]`` for b = 67
      - 272
-     - 0.361 um
+     - 0.370 um
    * - north, k = 272 and 273
      - ``core_clk``, then ``core_rst_n``
      - 2
-     - 0.361 um
+     - 0.370 um
    * - north, k > 273
      - as above with k - 2, for lanes 4 to 7
      - 272
-     - 0.361 um
+     - 0.370 um
    * - west
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_clk``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, each bus
        from bit 0
      - 116
-     - 1.048 um
+     - 1.073 um
 
-A receive lane takes 16.4 um of the south edge and a transmit lane 24.5 um of
-the north edge. The block's timing assumes that each input is driven like a
+A receive lane takes 16.8 um of the south edge and a transmit lane 25.2 um of
+the north edge. The layer and position of every PHY pin are listed in
+:doc:`pin_order`, which is generated from the final DEF. ``make check``
+fails when the placed or the final DEF differs from those tables. The block's timing assumes that each input is driven like a
 BUFx4_ASAP7_75t_R and that each output sees 10 fF.
 
 Clocks
@@ -185,9 +197,25 @@ block's mean arrival at the same corner, must fit inside the PHY's share.
 
 In short, no PHY input of the block may change before the block's mean
 arrival, and the transmit PHY must accept a change of ``tx_word`` from that
-arrival on. The measured mean arrival at each corner comes with the routed
-design. Until then the clock tree is planned with an insertion delay of at
-most 350 ps.
+arrival on. In the routed block the mean ``core_clk`` arrival at the
+unscheduled registers is 280.4 ps at SS and 158.0 ps at FF, and the mean
+``reg_clk`` arrival is 150.0 ps at SS and 79.8 ps at FF, each counted from
+the clock pin.
+
+Skew schedule and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three groups of sinks have a planned offset from the mean ``core_clk``
+arrival. :doc:`skew_schedule` gives each group's reason and its planned and
+achieved offsets at SS and FF. The SRAM clocks are scheduled 60 ps early at
+SS and arrive 44.1 to 63.9 ps early. The crossbar register and the transmit
+port registers are planned at 0.
+
+The hold buffers of the routed block are counted in :doc:`hold_buffers`: 4,087
+cells with 370.3 um2, 3.02% of the standard-cell area, against a limit of 8%.
+A hold buffer is a cell that timing repair inserted for hold, which it names
+``hold<N>``. The share is taken of the standard-cell area without the SRAMs,
+taps, fillers and decaps, which is the same count as ``make targets`` makes.
 
 Receive PHY
 -----------
@@ -284,9 +312,31 @@ add. The block's IR drop has not been analysed yet.
 Test
 ----
 
-The block has full scan in sixteen chains (``scan_in[i]`` to ``scan_out[i]``)
-of 869 or 870 flops each (run p07), for shift only. There is no capture
-mode. The four flops of the two reset synchronizers are not scanned.
+The block has full scan in sixteen chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge, for shift only. There is no capture mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - chains
+     - 16
+   * - scan flops
+     - 14,999, in chains of 937 or 938
+   * - lockup latches
+     - 7, one each in chains 3 to 9 (``scan_lockup_<chain>_0``,
+       DLLx1_ASAP7_75t_R)
+   * - flops without scan
+     - 6, the two stages of each of the three reset synchronizers
+   * - shift clock
+     - ``scan_clk``, 10 ns, on all flops through both root muxes
+
+Within a chain the register tree's flops come first. Where a chain passes to
+the core tree, a negative-level latch on the register tree's clock holds the
+bit for half a cycle. In shift mode the register tree's ``scan_clk`` is
+delayed by five buffers (``scan_clk_delay_<N>``), which bring the two trees
+within 5 ps of each other at SS.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +354,113 @@ mode. The four flops of the two reset synchronizers are not scanned.
      - 1
      - ``scan_clk`` on all flops
 
-In shift mode all lane clock gates are open and both reset synchronizers are
-held inactive. ``scan_out`` is 0 while ``scan_en`` is 0. The scan ports have 5
-ns input and output budgets on ``scan_clk``.
+In shift mode all lane clock gates are open and the reset synchronizers are
+held inactive. Each ``scan_out`` is its chain's last flop ANDed with
+``scan_en``, so it is 0 while ``scan_en`` is 0. The scan ports have 5 ns input
+and output budgets on ``scan_clk``.
 
 ``scan_mode`` must be static within a mode. Change it only while
 ``core_clk``, ``reg_clk`` and ``scan_clk`` are stopped low, because each
 clock root is an AND-OR gate that can glitch while its select changes, and
 assert both resets before functional operation resumes.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final routed database to
+``build/kufstein_gbx/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``kufstein_gbx.gds``
+     - layout, with the SRAM cells left empty (the kit's SRAM view has no
+       layout)
+   * - ``kufstein_gbx.lef``
+     - abstract, 205.956 × 128.520 um, with the 1,478 signal pins and the M9
+       supply pins, and every layer that the block uses blocked over the die
+   * - ``kufstein_gbx_SS.lib``, ``kufstein_gbx_FF.lib``
+     - timing model of func mode, one for each corner
+   * - ``kufstein_gbx.v``
+     - routed netlist, without taps, fillers and decaps
+   * - ``kufstein_gbx.spef``
+     - parasitics, for both corners
+   * - ``kufstein_gbx_func.sdc``, ``kufstein_gbx_shift.sdc``
+     - the block's constraints in each mode, with the port budgets placed on
+       the register whose clock arrival is nearest the mean at SS
+
+Each timing model is written in a session with one corner loaded, from the
+constraints without their driving cells, because a driving cell on the clock
+port would add its delay to every arc. The kit's extraction rules hold one
+model, so one SPEF serves both corners. The models hold no shift-mode
+timing, and ``scan_out`` has no arc in them. Shift mode is timed on the
+netlist, the SPEF and the shift-mode SDC.
+
+The setup and hold arcs of the models include the block's 5% derates. Their
+delay arcs (clock to output) do not, so the chip's own derate must be applied
+to the model's cell, as it is to any other cell. No port path passes through
+an SRAM.
+
+``make views-check`` reads the views back as chip integration does: the LEF
+and each corner's model under a wrapper netlist in the layout tool, and the
+model alone in a static timer. Every budgeted port is timed with a delay of
+0 on its own clock and no uncertainty, in both readers and in the routed
+block, and the check fails on a difference over 5 ps. The models agree with
+the block within 0.6 ps at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure at the clock pin
+     - SS (ps)
+     - FF (ps)
+   * - ``rx_word``, ``rx_valid``
+     - setup, before the edge
+     - -10.8
+     - -32.8
+   * - ``rx_word``, ``rx_valid``
+     - hold, after the edge
+     - 173.5
+     - 114.5
+   * - ``tx_req``
+     - setup, before the edge
+     - -30.4
+     - -40.5
+   * - ``tx_req``
+     - hold, after the edge
+     - 157.1
+     - 107.0
+   * - ``tx_word``
+     - clock to output, latest and earliest
+     - 483.7, 362.9
+     - 257.0, 200.4
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - setup and hold
+     - 476.9, 60.3
+     - 218.9, 39.0
+   * - ``reg_ack``, ``reg_rdata``
+     - clock to output, latest and earliest
+     - 403.6, 291.1
+     - 197.6, 148.3
+
+The figures are the worst over each group of ports, with the block's 5%
+derates and a 10 fF load on each output. A negative setup figure allows the
+input to change after the clock edge at the pin, because the insertion delay
+is longer than the input path. For ``scan_in``, ``core_rst_n`` and
+``reg_rst_n`` the models give plain setup arcs, where the block bounds these
+ports by ``set_max_delay`` without clock latency and has no hold check on
+them. They were not compared, and the chip must constrain them as
+asynchronous inputs.
+
+Estimates
+---------
+
+The SRAM has a typical view only, which is used at SS and FF with a 10%
+derate. These figures rest on it and are estimates: the setup and hold slack
+of paths into and out of the SRAMs at either corner, and so the benefit of
+the SRAM clock offset, the SRAM power of 3 mW each, and the static IR drop
+that follows from it. The port timing, the views and the SPEF do not depend
+on the SRAM view.
