@@ -105,7 +105,7 @@ output goes to `build/`.
 | `make cts`, `make route`, `make gds` | the later layout stages |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
-| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models and the SDC of each mode (see `doc/integration.rst`) |
+| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models and the SDC of each mode (integration notes, section Views) |
 | `make views-check` | the views read back under a wrapper netlist, with the model's port timing compared with the routed block's at SS and FF |
 | `make doc-tables` | the generated tables of the skew schedule, the hold buffers and the PHY pin orders in `doc/` |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off and the own checks |
