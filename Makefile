@@ -192,10 +192,10 @@ $(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.
 	@ls -l $(VIEWS)
 	touch $@
 
-# Read-back of the views as chip integration reads them: the LEF and each
-# corner's model in the layout tool, and the model alone in the static
-# timer, each under a wrapper netlist, against the routed block's own port
-# timing.
+# Read-back of the views as chip integration reads them: the GDS against the
+# abstract's outline, and the LEF and each corner's model in the layout tool
+# and the model alone in the static timer, each under a wrapper netlist,
+# against the routed block's own port timing.
 VIEWS_CHECK := $(BUILD)/views_check
 VIEWS_TOLERANCE_PS := 5
 WRAPPER_TOP := $(DESIGN)_wrapper
@@ -214,9 +214,11 @@ define views_check_corner
 	  sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/timer_$(1).log; exit 1; }
 endef
 
-views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.py scripts/views_compare.py
+views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.py scripts/views_compare.py scripts/views_gds.py
 	rm -rf $(VIEWS_CHECK)
 	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_gds.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
+	  --allow-empty $(shell $(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')
 	python3 scripts/views_wrapper.py $(VIEWS)/$(DESIGN).v --block $(DESIGN) --top $(WRAPPER_TOP) \
 	  --output $(VIEWS_CHECK)/$(WRAPPER_TOP).v
 	$(call views_check_corner,SS,$(call corner_liberty,SLOW))
