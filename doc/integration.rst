@@ -403,9 +403,9 @@ delay arcs (clock to output) do not, so the chip's own derate must be applied
 to the model's cell, as it is to any other cell. No port path passes through
 an SRAM.
 
-``make views-check`` reads the views back as chip integration does: the LEF
-and each corner's model under a wrapper netlist in the layout tool, and the
-model alone in a static timer. Every budgeted port is timed with a delay of
+``make views-check`` reads the views back as chip integration does: the GDS
+for its top cell and outline, the LEF and each corner's model under a wrapper
+netlist in the layout tool, and the model alone in a static timer. Every budgeted port is timed with a delay of
 0 on its own clock and no uncertainty, in both readers and in the routed
 block, and the check fails on a difference over 5 ps. The models agree with
 the block within 0.6 ps at both corners.

@@ -61,7 +61,10 @@ the chip's own constraints will apply them to the model's cell.
 
 The layout tool, reading LEF and Liberty, and the static timer, reading the
 Liberty alone, gave the same figures. The abstract is 205.956 × 128.520 um
-with 1,478 signal pins, as the routed die.
+with 1,478 signal pins, as the routed die. The GDS has one top cell,
+``kufstein_gbx``, with the same outline, and its only empty cell is the
+SRAM's. Read without that allowance, the same GDS fails the check on the
+empty SRAM cell.
 
 To see the check fail on a bad view, the SS read-back was run once more
 with the FF model in place of the SS one. It failed on all ten figures, by
@@ -101,7 +104,7 @@ Not checked
   shift-mode SDC was not read back.
 * The SDC of each mode places the port budgets on the register nearest the
   mean arrival at SS, where sign-off picks it over both corners.
-* The GDS was copied from the flow and not read back, and the LEF was read
-  and linked but not placed or routed against.
+* The GDS was read back for its top cell, outline and empty cells only, and
+  the LEF was read and linked but not placed or routed against.
 * One SPEF serves both corners, because the kit's extraction rules hold one
   model.
