@@ -335,8 +335,11 @@ The block has full scan in sixteen chains, from ``scan_in[i]`` to
 Within a chain the register tree's flops come first. Where a chain passes to
 the core tree, a negative-level latch on the register tree's clock holds the
 bit for half a cycle. In shift mode the register tree's ``scan_clk`` is
-delayed by five buffers (``scan_clk_delay_<N>``), which bring the two trees
-within 5 ps of each other at SS.
+delayed by five buffers (``scan_clk_delay_<N>``), which brought the two trees
+to within 0.1 ps of each other at SS when the tree was built. After routing,
+``scan_clk`` reaches the flops outside the skew schedule 318.3 to 347.3 ps
+after its pin at SS (mean 329.1 ps) and 175.1 to 199.7 ps at FF (mean
+188.9 ps).
 
 .. list-table::
    :header-rows: 1
