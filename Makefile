@@ -175,27 +175,101 @@ $(BUILD)/gds.done: $(BUILD)/eco.done flow/write_def.tcl
 	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
 	touch $@
 
-# hand-off views: GDS, netlist, SDC, SPEF, abstract LEF and a timing model a
-# corner, each corner in its own session from constraints without driving cells
+# hand-off views: GDS, netlist, SPEF, abstract LEF, a timing model a corner
+# and the constraints of each mode
+# Each timing model is written in a session of its own, from constraints
+# without driving cells. With both corners loaded the FF model takes the SS
+# clock-to-output, and a driving cell on the clock port adds its delay to
+# every arc. The kit's extraction rules hold one model, so one SPEF serves
+# both corners.
 VIEWS := $(BUILD)/views
 VIEWS_SDC := $(BUILD)/views.sdc
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF := $(ORFS_RESULTS)/6_final.spef
 corner_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-VIEWS_ENV = ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(ORFS_RESULTS)/6_final.spef SDC_FILE=$(VIEWS_SDC) \
-	SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
+VIEWS_ENV = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
 
-views: $(BUILD)/gds.done flow/write_views.tcl
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.tcl $(SDC)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
-	cp $(BUILD)/final.sdc $(VIEWS)/$(DESIGN).sdc
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FINAL_SPEF) $(VIEWS)/$(DESIGN).spef
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS_SDC)
 	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,SLOW)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_SS.lib LEF=$(VIEWS)/$(DESIGN).lef \
-	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_SS.log 2>&1 || { tail -20 $(BUILD)/views_SS.log; exit 1; }
+	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/SS.log 2>&1 || { tail -20 $(VIEWS)/SS.log; exit 1; }
 	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,FAST)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_FF.lib \
-	  $(call run_layout,flow/write_views.tcl) > $(BUILD)/views_FF.log 2>&1 || { tail -20 $(BUILD)/views_FF.log; exit 1; }
+	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/FF.log 2>&1 || { tail -20 $(VIEWS)/FF.log; exit 1; }
+	@for mode in func shift; do \
+	  ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) SIGNOFF_MODE=$$mode LIBERTY="$(call corner_liberty,SLOW)" \
+	    MODE_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc $(call run_layout,flow/write_mode_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+	done
 	@ls -l $(VIEWS)
+	touch $@
+
+# Read-back of the views as chip integration reads them: the GDS against the
+# abstract's outline, and the LEF and each corner's model in the layout tool
+# and the model alone in the static timer, each under a wrapper netlist,
+# against the routed block's own port timing.
+VIEWS_CHECK := $(BUILD)/views_check
+VIEWS_TOLERANCE_PS := 5
+WRAPPER_TOP := $(DESIGN)_wrapper
+
+# $(1): corner, $(2): its library list
+define views_check_corner
+	SIDE=block CORNER=$(1) LIBERTY="$(2)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) \
+	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/block_$(1).tsv \
+	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/block_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$(1).log; exit 1; }
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib LEF=$(VIEWS)/$(DESIGN).lef \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) \
+	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/model_$(1).tsv \
+	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/model_$(1).log; exit 1; }
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v \
+	  WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/timer_$(1).tsv \
+	  sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/timer_$(1).log; exit 1; }
+endef
+
+views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.py scripts/views_compare.py scripts/views_gds.py
+	rm -rf $(VIEWS_CHECK)
+	mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_gds.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef \
+	  --allow-empty $(shell $(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')
+	python3 scripts/views_wrapper.py $(VIEWS)/$(DESIGN).v --block $(DESIGN) --top $(WRAPPER_TOP) \
+	  --output $(VIEWS_CHECK)/$(WRAPPER_TOP).v
+	$(call views_check_corner,SS,$(call corner_liberty,SLOW))
+	$(call views_check_corner,FF,$(call corner_liberty,FAST))
+	python3 scripts/views_compare.py --block $(VIEWS_CHECK)/block_SS.tsv $(VIEWS_CHECK)/block_FF.tsv \
+	  --model $(VIEWS_CHECK)/model_SS.tsv $(VIEWS_CHECK)/model_FF.tsv \
+	  --timer $(VIEWS_CHECK)/timer_SS.tsv $(VIEWS_CHECK)/timer_FF.tsv \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
+
+# generated tables of the documents, from the final routed database: the
+# skew schedule's arrivals at SS and FF, the hold buffers and the PHY pin
+# orders
+DOC_TABLES := $(BUILD)/doc_tables
+
+doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
+	rm -rf $(DOC_TABLES)
+	mkdir -p $(DOC_TABLES)
+	CORNER=SS LIBERTY="$(call corner_liberty,SLOW)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
+	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_SS.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
+	  > $(DOC_TABLES)/skew_SS.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_SS.log; exit 1; }
+	CORNER=FF LIBERTY="$(call corner_liberty,FAST)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
+	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_FF.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
+	  > $(DOC_TABLES)/skew_FF.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_FF.log; exit 1; }
+	python3 scripts/skew_table.py --slow $(DOC_TABLES)/skew_SS.tsv --fast $(DOC_TABLES)/skew_FF.tsv --output doc/skew_schedule.rst
+	@for stage in 4_1_cts 4_cts 5_1_grt 6_final; do \
+	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
+	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets signoff/$(DESIGN).targets.toml \
+	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
+	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
+	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv --output doc/hold_buffers.rst
+	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
 
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
@@ -204,12 +278,16 @@ signoff:
 	signoff run signoff/$(DESIGN).toml --out build/signoff/full
 	$(MAKE) scan-sim targets xcheck
 
-# checks
+# checks: floorplan, scan and the PHY pin orders against their tables
+# Both checks run, and either fails the target.
 check: $(BUILD)/place.done
+	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
 	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
+	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table doc/pin_order.rst || status=1; \
+	exit $$status
 
 early: $(BUILD)/place.done
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/ci/early
@@ -295,4 +373,4 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views signoff eco FORCE
+	model-tests bench test image clean views views-check doc-tables signoff eco FORCE
