@@ -261,22 +261,32 @@ doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py sc
 	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_FF.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
 	  > $(DOC_TABLES)/skew_FF.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_FF.log; exit 1; }
 	python3 scripts/skew_table.py --slow $(DOC_TABLES)/skew_SS.tsv --fast $(DOC_TABLES)/skew_FF.tsv --output doc/skew_schedule.rst
-	@for stage in 4_1_cts 4_cts 5_1_grt 6_final; do \
+	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
 	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets signoff/$(DESIGN).targets.toml \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
-	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv --output doc/hold_buffers.rst
+	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv \
+	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers.rst
 	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
 
 # whole sign-off from a clean checkout: layout and views, every sign-off
 # check, then the own checks
+# Every part runs, and any failed part fails the target. The sign-off run
+# writes its figures to runs/signoff.csv.
+SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
+
 signoff:
 	$(MAKE) gds views
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full
-	$(MAKE) scan-sim targets xcheck
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.
@@ -352,18 +362,18 @@ test:
 	test $$failed -eq 0
 
 # picture of the placed design, reduced to a few colours to stay small
-doc/images/placed.png: $(BUILD)/place.done flow/image.tcl
+doc/images/placed.png: $(BUILD)/place.done flow/image.tcl scripts/png_palette.py
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png IMAGE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
-	convert $(BUILD)/placed.png -colors 16 PNG8:$@
+	python3 scripts/png_palette.py $(BUILD)/placed.png $@
 
 # picture of the routed design with its clock wires
-doc/images/routed.png: $(BUILD)/gds.done flow/image.tcl
+doc/images/routed.png: $(BUILD)/gds.done flow/image.tcl scripts/png_palette.py
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/final.def IMAGE=$(BUILD)/routed.png IMAGE_WIDTH=800 IMAGE_CLOCK=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
-	convert $(BUILD)/routed.png -colors 16 PNG8:$@
+	python3 scripts/png_palette.py $(BUILD)/routed.png $@
 
 image: doc/images/placed.png doc/images/routed.png
 

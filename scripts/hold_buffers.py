@@ -38,7 +38,7 @@ def main():
         for cell in read_table(path)["cells"]:
             if cell[0] in hold and cell[0] not in stage_of:
                 stage_of[cell[0]] = label
-    labels = [label for label, _ in args.stage] + ["detailed route and later"]
+    labels = [label for label, _ in args.stage] + ["ECO on the routed database, both modes"]
     rows = []
     for label in labels:
         members = [cell for name, cell in hold.items() if stage_of.get(name, labels[-1]) == label]
