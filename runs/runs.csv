@@ -23,3 +23,4 @@ s02,2026-12-20,0617e01,sign-off (whole),11.3,0.0,3.6,n/a,12,12257,75543,25 check
 d08,2026-12-20,uncommitted,final,7.5,0.0,8.9,,0,,,route on the abstract copy with M5 blocked over the pin columns then mended against the kit's abstract; sign-off routing clean; sign-off setup +6.7 ps on tx_req
 d09,2026-12-20,uncommitted,final,42.2,0.0,4.7,5,0,12264.7,74976,repair keeps 20 ps of setup; sign-off slack electrical routing and macros pass (setup +44.5 ps and hold +9.6 ps there)
 d10,2026-12-20,bd3ee3d,final,42.2,0.0,4.7,5,0,12264.7,74976,d09 rebuilt from committed files with the same DEF figures; sign-off lvs drc and routing passed (0 router markers against the kit's abstract); see d01.rst
+d11,2026-12-20,5a55019,final (ECO),21.4,0.0,16.8,5,0,12420.7,76962,ECO stage mends hold to 15 ps on extracted parasitics; sign-off slack electrical clocks routing macros pass (setup +20.2 ps and hold +16.2 ps there); see e01.rst
