@@ -8,6 +8,12 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF)
+# A database read from DEF has no global connection rules, and the final
+# report's global_connect then left the 27 buffers that post_cts.tcl adds
+# (clock_early_*) off the supply nets, which stops sign-off's ir check.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -or_seed 1 -verbose 1 \
   -output_drc $::env(REPORT)
