@@ -644,7 +644,8 @@ pin. A receive lane spans 16.4 um of the south edge and a transmit lane
 Power grid
 ----------
 
-The grid runs from the rails to the block's supply pins on M9.
+The grid runs from the rails to the block's supply pins on M9
+(``flow/pdn.tcl``). The macro row has a grid of its own over each SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -662,23 +663,24 @@ The grid runs from the rails to the block's supply pins on M9.
    * - M5
      - vertical
      - 0.12
-     - 5.4
-     - core mesh, also across the macros' M4 supply pins
+     - 2.7, and 1.08 over the SRAMs
+     - core mesh; over an SRAM, seven or eight straps a net through every
+       M4 supply stripe
    * - M6
      - horizontal
      - 0.288
-     - 5.4
+     - 5.4, and 2.7 over the SRAMs
      - core mesh
    * - M7
      - vertical
      - 0.544
-     - 10.8, and 5.4 over the macros
+     - 10.8, and 5.4 over the SRAMs
      - straps
    * - M8
      - horizontal
      - 1.6
-     - 21.6, and 10.8 over the macros
-     - straps
+     - 10.8
+     - straps, across the macro row too
    * - M9
      - vertical
      - 1.6
@@ -688,27 +690,55 @@ The grid runs from the rails to the block's supply pins on M9.
 The VDD and VSS straps of a layer are paired at the spacing of that layer
 (0.072 um on M5, 0.096 um on M6, 0.544 um on M7 and 2.0 um on M8 and M9).
 The V6 and V8 via arrays use cut pitches of 0.078 um and 0.114 um, because
-the default arrays break the spacing rules of those cuts. The macros connect
-where the core's M5 straps cross their M4 supply pins, and a grid of their
-own adds the M7 and M8 straps at half the core pitch, where the macro row
-draws most of the current.
+the default arrays break the spacing rules of those cuts.
 
-The macro grid covers each macro and its 1 um halo only, so the pin channels
-get no denser straps, and a core M7 strap crosses a pin channel only where it
-happens to fall clear of the halos. The grid generator trims each strap to the
-span between its outermost vias and cuts the macro grids where the halos of
-back-to-back pairs overlap. As built, the half-pitch M8 straps therefore stand
-in short pieces, some macros have no M8 strap of one net, and the generator
-reports one M8 channel without a VDD strap, in the pin channel of the
-easternmost pair. These macros reach M9 through the core mesh. This was read
-from the power grid step's log and the floorplan DEF, not from a recorded run.
+Each SRAM draws about 9 mW at the workload (its Liberty's 5.9 mW and the
+3 mW that the limits add), 71 of the block's 113 mW, and it enters the grid
+through 44 M4 stripes a net that span its width. Its own grid straps every
+stripe on M5, and adds M6 and M7 straps over it that reach down to those M5
+straps and up to M8. The M5 straps keep 0.3 um clear of the signal pin
+column (the west edge of an R0 macro, the east edge of a mirrored one), so
+the macro grid is defined once for each orientation. It has no M8 of its
+own: the core's M8 runs across the row to the M9 pins. M5 at 2.7 um in the
+core keeps a cell's rail within 1.35 um of a strap, also in the pin channels
+between the SRAM pairs, where the halos leave room for one strap pair at
+5.4 um.
+
+The previous grid gave each SRAM its own M7 and M8 straps over the macro and
+its 1 um halo. The grid generator keeps the core's straps of those layers out
+of that area and trims each macro strap to its outermost vias, so an M8
+piece over an SRAM stayed only where an M9 strap of its net crossed the
+macro: five SRAMs had no VDD M8, and the core's M8 stopped at the row's ends.
+Their current ran sideways on the thin M5 and M6 straps, and the drop grew
+with an SRAM's distance from an M9 pin of its net (run i01).
 
 Static IR drop is limited to 2.5% of the supply on each rail (17.5 mV at the
 typical corner's 0.7 V). It is analysed at the typical corner with the
-workload's activity and 3 mW for each SRAM (24 mW in the macro row), with the
-supply fed over the block's M9 pins. The drop from the bumps to the M9 grid
-is the chip's share, because the drops of the two levels add. The IR drop
-has not been analysed yet.
+workload's activity and 3 mW added to each SRAM, with the supply fed over the
+block's M9 pins. The drop from the bumps to the M9 grid is the chip's share,
+because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop, from the M9 pins
+     - At
+     - Worst standard cell
+   * - VDD
+     - 7.3 mV, 1.04%
+     - SRAM 6
+     - 4.7 mV
+   * - VSS
+     - 7.7 mV, 1.10%
+     - SRAM 2
+     - 4.0 mV
+
+These are the sign-off command's figures for run i02 (the grid above on a
+layout built from the RTL freeze's netlist), against 36.9 mV (5.27%) and
+32.0 mV (4.57%) on the previous grid. What is left sits mostly in M8, on the
+way from the row to the M9 pins. ``doc/images/ir_vdd.png`` and
+``ir_vss.png`` map both.
 
 Clock tree and skew schedule
 ----------------------------
