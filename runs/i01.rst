@@ -250,9 +250,10 @@ sign-off checks took 19 minutes (power and ir), 17 (routing and drc) and
 Left out and open
 -----------------
 
-* Only power, ir, routing, drc, slack, electrical, grid and macros (both
-  passed: every supply net passes the grid check, every SRAM supply pin
-  reaches the grid) were run on i02, not the whole sign-off. The netlist
+* Only power, ir, routing, drc, slack, electrical, grid, macros and lvs
+  were run on i02, not the whole sign-off. grid, macros and lvs passed (7
+  items each): every supply net passes the grid check, every SRAM supply pin
+  reaches the grid, and the GDS's metal and vias trace to every pin. The netlist
   changed in placement and repair, so equivalence and the gate-level
   simulation were not run again on it.
 * drc outside the macro row is sign-off's sample of 55 windows; the macro row

@@ -21,4 +21,4 @@ d07,2026-12-20,0617e01,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters bes
 s01,2026-12-20,uncommitted,sign-off (all but function),42.8,0.0,-7.9,n/a,13,12169,,netlist unreadable on clashing clock-step names; shift hold and slews missed; see s01.rst
 s02,2026-12-20,0617e01,sign-off (whole),11.3,0.0,3.6,n/a,12,12257,75543,25 checks passed; ir (VDD 5.19% VSS 4.56%) and 12 M4 spacing markers failed; see s01.rst
 i01,2026-12-20,bd3ee3d,sign-off (power and ir),,,,n/a,n/a,,,ir on d10 with the 27 clock_early buffers' supply pins connected (as built they were on no net and the check stopped); VDD 5.27% (36.9 mV) at SRAM 6 and VSS 4.57% (32.0 mV) at SRAM 4 against 2.5%; 112.9 mW of which 71.5 in the SRAMs; see i01.rst
-i02,2026-12-20,cb573f1,final,36.8,0.0,7.4,6,0,12295.4,75240,SRAM grid with M5 on every supply stripe and M6 and M7 over the macros; core M5 at 2.7 and M8 at 10.8 um; sign-off ir VDD 1.04% (7.3 mV) VSS 1.10% (7.7 mV); routing and drc passed but for the stale M4 pending row; see i01.rst
+i02,2026-12-20,cb573f1,final,36.8,0.0,7.4,6,0,12295.4,75240,SRAM grid with M5 on every supply stripe and M6 and M7 over the macros; core M5 at 2.7 and M8 at 10.8 um; sign-off ir VDD 1.04% (7.3 mV) VSS 1.10% (7.7 mV); slack (+32.1 and +5.4 ps) electrical grid macros lvs and drc passed; routing passed but for the stale M4 pending row; see i01.rst
