@@ -24,3 +24,5 @@ d08,2026-12-20,uncommitted,final,7.5,0.0,8.9,,0,,,route on the abstract copy wit
 d09,2026-12-20,uncommitted,final,42.2,0.0,4.7,5,0,12264.7,74976,repair keeps 20 ps of setup; sign-off slack electrical routing and macros pass (setup +44.5 ps and hold +9.6 ps there)
 d10,2026-12-20,bd3ee3d,final,42.2,0.0,4.7,5,0,12264.7,74976,d09 rebuilt from committed files with the same DEF figures; sign-off lvs drc and routing passed (0 router markers against the kit's abstract); see d01.rst
 d11,2026-12-20,5a55019,final (ECO),21.4,0.0,16.8,5,0,12420.7,76962,ECO stage mends hold to 15 ps on extracted parasitics; sign-off slack electrical clocks routing macros pass (setup +20.2 ps and hold +16.2 ps there); see e01.rst
+i01,2026-12-20,bd3ee3d,sign-off (power and ir),,,,n/a,n/a,,,ir on d10 with the 27 clock_early buffers' supply pins connected (as built they were on no net and the check stopped); VDD 5.27% (36.9 mV) at SRAM 6 and VSS 4.57% (32.0 mV) at SRAM 4 against 2.5%; 112.9 mW of which 71.5 in the SRAMs; see i01.rst
+i02,2026-12-20,cb573f1,final,36.8,0.0,7.4,6,0,12295.4,75240,SRAM grid with M5 on every supply stripe and M6 and M7 over the macros; core M5 at 2.7 and M8 at 10.8 um; sign-off ir VDD 1.04% (7.3 mV) VSS 1.10% (7.7 mV); slack (+32.1 and +5.4 ps) electrical grid macros lvs and drc passed; routing passed but for the stale M4 pending row; see i01.rst
