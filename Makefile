@@ -96,7 +96,7 @@ define stage_timing
 	  $(call run_layout,flow/report_timing.tcl) > $(BUILD)/$(1)_timing_$${mode}_$$corner.log 2>&1 \
 	  || { tail -5 $(BUILD)/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@grep -H "^tns\|^worst\|^clock \|^group " $(BUILD)/$(1)_timing_*.rpt | sed 's|$(BUILD)/||'
+	@grep -H "^tns\|^worst\|^clock \|^group \|^hold " $(BUILD)/$(1)_timing_*.rpt | sed 's|$(BUILD)/||'
 endef
 
 # clock tree: early sinks detached, tree built, early sinks hung on it, then

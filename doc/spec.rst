@@ -725,39 +725,56 @@ clocks the register port alone.
 
    * - Target
      - Limit
-   * - insertion delay
+   * - insertion delay, every clock of both modes
      - at most 350 ps
    * - skew among sinks without a scheduled offset
      - at most 80 ps
    * - scheduled offset after routing
-     - within ±20 ps of the schedule
+     - within ±20 ps of the plan for the corner
    * - any scheduled offset
      - at most 150 ps
 
-An offset is a group's clock arrival at SS less the mean arrival at the
-unscheduled sinks of ``core_clk``. The schedule, with a reason for each group,
-is kept in ``flow/skew_schedule.tcl``.
+The clock targets hold at SS and at FF, for ``core_clk`` and ``reg_clk`` in
+func mode and for ``scan_clk`` in shift mode. An offset is a group's clock
+arrival less the mean arrival at the unscheduled sinks of ``core_clk`` in
+func mode, at the same corner. The schedule, with a reason for each group and
+its planned offset at each corner, is kept in ``flow/skew_schedule.tcl``.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Sinks
-     - Offset
+     - Plan at SS
+     - Plan at FF
      - Reason
    * - macro clocks
      - ``rclk`` and ``wclk`` of the eight SRAMs
-     - about -60 ps
+     - -60 ps
+     - -34 ps
      - hold on the macro inputs, and more of the cycle for the read access
    * - crossbar register
      - ``u_xbar.group_word`` (195 flops)
+     - 0
      - 0
      - the SRAM read into it had 425 ps of slack after placement (run p07,
        an estimate)
    * - transmit port registers
      - ``tx_word`` and ``tx_req`` registers (544 flops)
      - 0
+     - 0
      - kept at 0 unless post-tree timing asks for an early offset
+
+An early offset is made of tree delay: the sinks hang on a tree node above
+the leaves, and the offset is the delay of the tree below that node less the
+buffer that drives them. It therefore shrinks with the tree at FF, and the
+FF plan is the SS plan times the FF-to-SS delay ratio of that part of the
+tree. After routing in run k01 the core tree from the nodes that carry the
+macro clocks down to the unscheduled sinks took 103.3 to 141.9 ps at SS and
+58.6 to 81.8 ps at FF, a ratio of 0.57, so the FF plan of the macro clocks is
+-60 × 0.57 = -34 ps. The step that hangs the early sinks times each
+candidate node and buffer at both corners, and keeps the one whose worse
+corner lies closest to its plan.
 
 The macro offset is driven by hold. Each macro has 80 inputs driven by logic
 (two 7-bit addresses, two enables and 64 data bits), 640 in all, besides its

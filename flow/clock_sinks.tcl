@@ -14,6 +14,16 @@ proc clock_arrival {clock pin {scene ""}} {
   expr {($early + $late) / 2.0}
 }
 
+# planned offset of a group at SS or FF
+proc planned_offset {group corner} {
+  foreach entry $::skew_schedule {
+    if {[dict get $entry group] eq $group} {
+      return [dict get $entry planned $corner]
+    }
+  }
+  utl::error FLW 952 "no group $group in the skew schedule"
+}
+
 # group name -> its sink pins
 proc scheduled_sinks {} {
   set groups {}

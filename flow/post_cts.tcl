@@ -1,7 +1,11 @@
 source $::env(FLOW_DIR)/clock_sinks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scene [lindex $::env(CORNERS) 0]
+# SS and FF scenes, in the order the flow defines its corners
+if {[llength $::env(CORNERS)] != 2} {
+  utl::error FLW 960 "expected a slow and a fast corner, got $::env(CORNERS)"
+}
+set scenes [dict create SS [lindex $::env(CORNERS) 0] FF [lindex $::env(CORNERS) 1]]
 estimate_parasitics -placement
 
 # the tree builder must neither copy nor drop a root mux or a lane gate
@@ -42,16 +46,13 @@ proc centre {inst} {
 
 # Early sinks are hung in clusters, each through a buffer of its own at the
 # cluster's centre, on the tree node whose arrival gives the planned offset.
-# Candidates are tried in turn, and each try is timed.
+# Candidates are tried in turn, and each try is timed at SS and FF, so that
+# the choice keeps the worse of the two corners closest to its plan.
 set clock_of_root {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     dict set clock_of_root [get_full_name $source] [get_name $clock]
   }
-}
-set offsets {}
-foreach entry $::skew_schedule {
-  dict set offsets [dict get $entry group] [dict get $entry offset]
 }
 set masters [lmap name $::env(CTS_BUF_LIST) { [ord::get_db] findMaster $name }]
 
@@ -76,8 +77,13 @@ dict for {key members} $clusters {
   set mux [$driver getInst]
   set port [lindex [[[$mux findITerm A1] getNet] getBTerms] 0]
   set clock [dict get $clock_of_root [$port getName]]
-  set reference [mean [lmap pin [unscheduled_sinks $clock] { clock_arrival $clock $pin $scene }]]
-  set target [expr {$reference + [dict get $offsets $group]}]
+  set reference {}
+  set target {}
+  dict for {corner scene} $scenes {
+    dict set reference $corner [mean [lmap pin [unscheduled_sinks $clock] { clock_arrival $clock $pin $scene }]]
+    dict set target $corner [expr {[dict get $reference $corner] + [planned_offset $group $corner]}]
+  }
+  set slow_target [dict get $target SS]
   set buffers [tree_buffers $root]
 
   # one cluster per pin channel: pins closer than 10 um in x share a buffer
@@ -106,11 +112,11 @@ dict for {key members} $clusters {
       if {$distance > 60} {
         continue
       }
-      set arrival [clock_arrival $clock [sta::db_to_sta_pin [$inst findITerm Y]] $scene]
-      if {$arrival > $target - 10} {
+      set arrival [clock_arrival $clock [sta::db_to_sta_pin [$inst findITerm Y]] [dict get $scenes SS]]
+      if {$arrival > $slow_target - 10} {
         continue
       }
-      lappend candidates [list $inst [expr {abs($target - 30 - $arrival) + $distance / 4}] $arrival $distance]
+      lappend candidates [list $inst [expr {abs($slow_target - 30 - $arrival) + $distance / 4}] $arrival $distance]
     }
     set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
     if {![llength $candidates]} {
@@ -134,8 +140,12 @@ dict for {key members} $clusters {
         $buffer setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
-        set arrival [mean [lmap pin $pins { clock_arrival $clock [sta::db_to_sta_pin [lindex $pin 0]] $scene }]]
-        set error [expr {abs($arrival - $target)}]
+        set arrival {}
+        set error 0
+        dict for {corner scene} $scenes {
+          dict set arrival $corner [mean [lmap pin $pins { clock_arrival $clock [sta::db_to_sta_pin [lindex $pin 0]] $scene }]]
+          set error [expr {max($error, abs([dict get $arrival $corner] - [dict get $target $corner]))}]
+        }
         if {![llength $best] || $error < [lindex $best 0]} {
           set best [list $error [lindex $candidate 0] $master $arrival]
         }
@@ -159,8 +169,12 @@ dict for {key members} $clusters {
     }
     $buffer setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s, %d pins on %s (%s) after %s, arrival %.1f ps against %.1f planned (mean %.1f)" \
-      $group [llength $pins] $name [$master getName] [$node getName] $arrival $target $reference]
+    set report {}
+    foreach corner {SS FF} {
+      lappend report [format "%s %.1f ps against %.1f planned (mean %.1f)" $corner [dict get $arrival $corner] \
+        [dict get $target $corner] [dict get $reference $corner]]
+    }
+    puts "clock tree: $group, [llength $pins] pins on $name ([$master getName]) after [$node getName], [join $report {, }]"
   }
 }
 estimate_parasitics -placement

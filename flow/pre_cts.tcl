@@ -88,7 +88,7 @@ set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets reg_clk] -
 # Sinks with an early offset leave the clock until the tree is built.
 set ::detached_clock_pins {}
 foreach entry $::skew_schedule {
-  if {[dict get $entry offset] >= 0} {
+  if {[dict get $entry planned SS] >= 0} {
     continue
   }
   foreach pattern [dict get $entry sinks] {

@@ -52,9 +52,29 @@ if {$::clock_tree_built} {
       continue
     }
     set sorted [lsort -real $offsets]
-    set planned [dict get [lsearch -inline -index 1 $::skew_schedule $group] offset]
-    puts $stream [format "group %s: %d sinks, offset %+.1f to %+.1f ps, mean %+.1f ps, planned %+d ps at SS" \
-      $group [llength $offsets] [lindex $sorted 0] [lindex $sorted end] [mean $offsets] $planned]
+    puts $stream [format "group %s: %d sinks, offset %+.1f to %+.1f ps, mean %+.1f ps, planned %+d ps at %s" \
+      $group [llength $offsets] [lindex $sorted 0] [lindex $sorted end] [mean $offsets] \
+      [planned_offset $group $corner] $corner]
+
+    # hold on the paths that the group's offset shifts
+    set slacks {launched {} captured {}}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $pins]] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack > 1e6} {
+        continue
+      }
+      dict lappend slacks [expr {[get_property $pin direction] eq "output" ? "launched" : "captured"}] $slack
+    }
+    dict for {side values} $slacks {
+      if {[llength $values]} {
+        puts $stream [format "hold %s: paths %s, worst slack %.1f ps" $group $side [tcl::mathfunc::min {*}$values]]
+      } else {
+        puts $stream "hold $group: paths $side, none timed"
+      }
+    }
   }
   close $stream
 }
