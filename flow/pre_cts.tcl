@@ -33,13 +33,35 @@ foreach inst [$block getInsts] {
   move_to $inst [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# In shift mode scan_clk crosses the die to both root muxes. A buffer beside
-# each mux gives both trees a sharp edge to start from.
-set spine_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
-set held {}
-foreach mux [root_muxes $block] {
-  lappend held [[buffer_input [$mux findITerm B1] $spine_master "[plain_name [$mux getName]]_scan_clk_buffer"] getName]
+# In shift mode scan_clk enters at the west edge and crosses the die to the
+# core mux, which the tree builder moves to the root of its tree. Its port
+# buffer is sized to drive that trunk alone, and the trunk is priced and
+# routed as a clock wire and held against repair. A second buffer at the
+# west edge, with a signal net ahead of it, had put about 30 ps more into
+# every scan_clk path.
+set trunk_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
+set port_buffer {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set port_buffer [$iterm getInst]
+  }
 }
+if {$port_buffer eq ""} {
+  utl::error FLW 943 "scan_clk has no port buffer"
+}
+$port_buffer swapMaster $trunk_master
+set held [list [$port_buffer getName]]
+
+# The register mux stays beside the port and gets a buffer of its own, ahead
+# of the delay buffers that match its tree in shift mode.
+foreach mux [root_muxes $block] {
+  if {[[[$mux findITerm A1] getNet] getName] eq "reg_clk"} {
+    lappend held [[buffer_input [$mux findITerm B1] $trunk_master "[plain_name [$mux getName]]_scan_clk_buffer"] getName]
+  }
+}
+set trunk [[$port_buffer findITerm Y] getNet]
+$trunk setSigType CLOCK
+$trunk setDoNotTouch 1
 
 # Each mux's select inverter stands beside it, so that the inverted select
 # has no long wire of its own.
