@@ -33,7 +33,7 @@ class Check:
 
 
 def read_table(path):
-    table = {"cells": [], "sinks": [], "groups": []}
+    table = {"cells": [], "sinks": [], "groups": [], "clocks": []}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         kind = fields[0]
@@ -45,7 +45,9 @@ def read_table(path):
                                    "arrival": arrival, "driver": fields[4], "group": fields[5]})
         elif kind == "group" and len(fields) == 4:
             table["groups"].append((fields[1], float(fields[2]), int(fields[3])))
-        elif kind in ("database", "corner", "core", "parasitics") and len(fields) == 2:
+        elif kind == "clock" and len(fields) == 2:
+            table["clocks"].append(fields[1])
+        elif kind in ("database", "corner", "mode", "core", "parasitics") and len(fields) == 2:
             table[kind] = fields[1]
         else:
             raise SystemExit(f"check_targets: {path}:{number}: unparsed line {line[:100]!r}")
@@ -71,16 +73,20 @@ def stage_of(table):
     return Path(table["database"]).stem
 
 
-def clock_trees(check, table, clocks):
+def clock_trees(check, tables, clocks):
     """Whether each clock's sinks hang on a built tree, judged by the cells that drive them."""
     built = True
-    for clock in clocks:
-        sinks = [sink for sink in table["sinks"] if clock in sink["clocks"]]
-        on_tree = sum(1 for sink in sinks if TREE_CELLS.match(sink["driver"]))
-        share = on_tree / len(sinks) if sinks else 0.0
-        if share < TREE_SHARE:
-            built = False
-        check.note(f"{clock} sinks driven by tree buffers", f"{on_tree} of {len(sinks)}")
+    for mode, names in clocks.items():
+        table = next((table for (table_mode, _), table in tables.items() if table_mode == mode), None)
+        if table is None:
+            return False
+        for clock in names:
+            sinks = [sink for sink in table["sinks"] if clock in sink["clocks"]]
+            on_tree = sum(1 for sink in sinks if TREE_CELLS.match(sink["driver"]))
+            share = on_tree / len(sinks) if sinks else 0.0
+            if share < TREE_SHARE:
+                built = False
+            check.note(f"{clock} sinks driven by tree buffers", f"{on_tree} of {len(sinks)}")
     return built
 
 
@@ -91,11 +97,18 @@ def unscheduled(table, clock):
 def check_tree(check, tables, limits, built):
     insertion_limit = limits["insertion_delay_ps"]
     skew_limit = limits["skew_ps"]
-    for corner, table in tables.items():
-        for clock in limits["clocks"]:
+    for (mode, corner), table in tables.items():
+        listed = limits["clocks"].get(mode, [])
+        for clock in sorted(set(table["clocks"]) - set(listed)):
+            check.figure("targets_insertion", f"{clock} in {mode} mode", "not listed", False,
+                         "every clock of the mode listed")
+        for clock in listed:
+            label = f"{clock}, {mode} at {corner}"
+            if clock not in table["clocks"]:
+                check.figure("targets_insertion", label, "no such clock", False, "a clock of the mode")
+                continue
             sinks = unscheduled(table, clock)
             arrivals = [sink["arrival"] for sink in sinks if sink["arrival"] is not None]
-            label = f"{clock} at {corner}"
             if not built:
                 check.figure("targets_insertion", f"{label}: insertion delay", "no clock tree", False,
                              f"<= {insertion_limit} ps")
@@ -116,30 +129,41 @@ def check_tree(check, tables, limits, built):
 
 
 def check_schedule(check, tables, limits, built):
+    """Each group's offset at each corner, against the plan that the schedule gives for that corner."""
     tolerance = limits["tolerance_ps"]
     offset_limit = limits["offset_limit_ps"]
     reference_clock = limits["reference_clock"]
-    judged = limits["corner"]
-    table = tables[judged]
-    if not table["groups"]:
-        check.figure("targets_offsets", "skew schedule groups", "none", False, "at least one")
-        return
-    for corner, corner_table in tables.items():
-        sinks = unscheduled(corner_table, reference_clock)
+    mode = limits["mode"]
+    names = None
+    for corner in limits["corners"]:
+        table = tables.get((mode, corner))
+        if table is None:
+            check.figure("targets_offsets", f"skew schedule, {mode} at {corner}", "no table", False, "a table")
+            continue
+        if not table["groups"]:
+            check.figure("targets_offsets", f"skew schedule groups at {corner}", "none", False, "at least one")
+            continue
+        groups = [group for group, _, _ in table["groups"]]
+        if names is not None and groups != names:
+            check.figure("targets_offsets", f"skew schedule groups at {corner}", ", ".join(groups), False,
+                         ", ".join(names))
+        names = names or groups
+        sinks = unscheduled(table, reference_clock)
         arrivals = [sink["arrival"] for sink in sinks if sink["arrival"] is not None]
-        reference = statistics.fmean(arrivals) if arrivals else None
-        for group, planned, count in corner_table["groups"]:
+        reference = statistics.fmean(arrivals) if arrivals and len(arrivals) == len(sinks) else None
+        if reference is None:
+            check.figure("targets_offsets", f"{reference_clock} mean arrival at {corner}",
+                         f"{len(arrivals)} of {len(sinks)} sinks", False, "every unscheduled sink")
+        for group, planned, count in table["groups"]:
             label = f"{group} at {corner}"
-            members = [sink for sink in corner_table["sinks"] if sink["group"] == group]
-            if corner == judged:
-                check.figure("targets_offsets", f"{group}: planned offset", f"{planned:+.0f} ps",
-                             abs(planned) <= offset_limit, f"within +-{offset_limit} ps")
-                check.figure("targets_offsets", f"{group}: sinks", str(count), count > 0 and count == len(members),
-                             "at least one register clock pin")
+            members = [sink for sink in table["sinks"] if sink["group"] == group]
+            check.figure("targets_offsets", f"{label}: planned offset", f"{planned:+.0f} ps",
+                         abs(planned) <= offset_limit, f"within +-{offset_limit} ps")
+            check.figure("targets_offsets", f"{label}: sinks", str(count), count > 0 and count == len(members),
+                         "at least one clock pin")
             if not built:
-                if corner == judged:
-                    check.figure("targets_offsets", f"{label}: achieved offset", "no clock tree", False,
-                                 f"{planned:+.0f} +- {tolerance} ps")
+                check.figure("targets_offsets", f"{label}: achieved offset", "no clock tree", False,
+                             f"{planned:+.0f} +- {tolerance} ps")
                 continue
             offsets = [sink["arrival"] - reference for sink in members
                        if sink["arrival"] is not None and reference is not None]
@@ -148,14 +172,11 @@ def check_schedule(check, tables, limits, built):
                              f"{len(offsets)} of {len(members)}", False, "every sink")
                 continue
             low, high = min(offsets), max(offsets)
-            value = f"{low:+.1f} to {high:+.1f} ps"
-            if corner == judged:
-                passed = (max(abs(low - planned), abs(high - planned)) <= tolerance
-                          and max(abs(low), abs(high)) <= offset_limit)
-                check.figure("targets_offsets", f"{label}: achieved offset", value, passed,
-                             f"{planned:+.0f} +- {tolerance} ps")
-            else:
-                check.note(f"{label}: achieved offset", value)
+            passed = (max(abs(low - planned), abs(high - planned)) <= tolerance
+                      and max(abs(low), abs(high)) <= offset_limit)
+            check.figure("targets_offsets", f"{label}: achieved offset",
+                         f"{low:+.1f} to {high:+.1f} ps", passed, f"{planned:+.0f} +- {tolerance} ps")
+            check.note(f"{label}: mean offset", f"{statistics.fmean(offsets):+.1f} ps")
         if reference is not None:
             check.note(f"{reference_clock} mean arrival at {corner}", f"{reference:.1f} ps")
 
@@ -184,24 +205,39 @@ def check_cells(check, table, limits, built):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="table of the floorplan database")
-    parser.add_argument("--slow", required=True, help="table of the layout at the slow corner")
-    parser.add_argument("--fast", required=True, help="table of the layout at the fast corner")
+    parser.add_argument("--layout", required=True, nargs="+", help="tables of the layout, one for each mode and corner")
     parser.add_argument("--limits", required=True)
     args = parser.parse_args()
 
     with open(args.limits, "rb") as stream:
         limits = tomllib.load(stream)
     floorplan = read_table(args.floorplan)
-    tables = {"SS": read_table(args.slow), "FF": read_table(args.fast)}
-    if tables["SS"]["database"] != tables["FF"]["database"]:
-        raise SystemExit("check_targets: the slow and fast tables come from different databases")
-    layout = tables["SS"]
+    tables = {}
+    for path in args.layout:
+        table = read_table(path)
+        key = (table.get("mode"), table.get("corner"))
+        if not all(key):
+            raise SystemExit(f"check_targets: {path} names no mode or corner")
+        if key in tables:
+            raise SystemExit(f"check_targets: two tables of {key[0]} mode at {key[1]}")
+        tables[key] = table
+    if len({table["database"] for table in tables.values()}) != 1:
+        raise SystemExit("check_targets: the layout tables come from different databases")
+    layout = next(iter(tables.values()))
 
     check = Check()
     check.note("database", stage_of(layout))
     check.note("parasitics", layout.get("parasitics", "none"))
     tree = limits["clock_tree"]
-    built = clock_trees(check, layout, tree["clocks"])
+    expected = [(mode, corner) for mode in tree["clocks"] for corner in tree["corners"]]
+    for mode, corner in expected:
+        if (mode, corner) not in tables:
+            check.figure("targets_insertion", f"table of {mode} mode at {corner}", "missing", False, "given")
+    for mode, corner in tables:
+        if (mode, corner) not in expected:
+            check.figure("targets_insertion", f"table of {mode} mode at {corner}", "not judged", False,
+                         "a listed mode and corner")
+    built = clock_trees(check, tables, tree["clocks"])
 
     print("clock tree")
     check_tree(check, tables, tree, built)

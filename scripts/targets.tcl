@@ -1,6 +1,10 @@
 read_db $::env(ODB)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+if {$corner ne "" && $mode eq ""} {
+  utl::error FLW 983 "a corner needs a mode"
+}
 
 # one corner's libraries, of each threshold flavour that the design uses
 if {$corner ne ""} {
@@ -27,6 +31,7 @@ set dbu [$block getDbUnitsPerMicron]
 set output [open $::env(OUTPUT) w]
 puts $output "database\t$::env(ODB)"
 puts $output "corner\t$corner"
+puts $output "mode\t$mode"
 
 # areas
 set core [$block getCoreArea]
@@ -42,10 +47,13 @@ if {$corner eq ""} {
   exit
 }
 
-# constraints in func mode with the tree's own delays
+# the mode's constraints with the tree's own delays
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE $mode
 read_sdc $::env(SDC_FILE)
+foreach clock [all_clocks] {
+  puts $output "clock\t[get_name $clock]"
+}
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 
 # The derates are taken off, so that insertion delay and skew are the tree's
@@ -82,7 +90,10 @@ foreach entry $skew_schedule {
       incr count
     }
   }
-  puts $output "group\t$group\t[dict get $entry offset]\t$count"
+  if {![dict exists $entry planned $corner]} {
+    utl::error FLW 984 "the skew schedule plans no $corner arrival for the $group"
+  }
+  puts $output "group\t$group\t[dict get $entry planned $corner]\t$count"
 }
 
 # Register clock pins, and the clock pins of the macros, whose write clocks

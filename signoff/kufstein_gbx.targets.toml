@@ -1,13 +1,19 @@
 # the specification's targets that the project's own scripts measure
 
 [clock_tree]
-clocks = ["core_clk", "reg_clk"]
+corners = ["SS", "FF"]
 insertion_delay_ps = 350
 skew_ps = 80
 
+# every clock of each mode
+[clock_tree.clocks]
+func = ["core_clk", "reg_clk"]
+shift = ["scan_clk"]
+
 [skew_schedule]
+mode = "func"
 reference_clock = "core_clk"
-corner = "SS"
+corners = ["SS", "FF"]
 tolerance_ps = 20
 offset_limit_ps = 150
 
