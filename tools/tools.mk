@@ -157,11 +157,13 @@ targets: $(BUILD)/place.done
 	@echo "targets: $(CHECK_ODB) $(CHECK_SPEF)"
 	$(TARGETS_ENV) ODB=$(ORFS_RESULTS)/2_floorplan.odb OUTPUT=$(TARGETS_DIR)/floorplan.tsv \
 	  $(call run_layout,scripts/targets.tcl) > $(TARGETS_DIR)/floorplan.log 2>&1 || { tail -20 $(TARGETS_DIR)/floorplan.log; exit 1; }
-	@for corner in SS FF; do \
-	  $(TARGETS_ENV) ODB=$(CHECK_ODB) CORNER=$$corner SPEF=$(CHECK_SPEF) OUTPUT=$(TARGETS_DIR)/$$corner.tsv \
-	    $(call run_layout,scripts/targets.tcl) > $(TARGETS_DIR)/$$corner.log 2>&1 || { tail -20 $(TARGETS_DIR)/$$corner.log; exit 1; }; \
-	done
-	python3 scripts/check_targets.py --floorplan $(TARGETS_DIR)/floorplan.tsv --slow $(TARGETS_DIR)/SS.tsv \
-	  --fast $(TARGETS_DIR)/FF.tsv --limits signoff/$(DESIGN).targets.toml
+	@for mode in func shift; do for corner in SS FF; do \
+	  $(TARGETS_ENV) ODB=$(CHECK_ODB) MODE=$$mode CORNER=$$corner SPEF=$(CHECK_SPEF) OUTPUT=$(TARGETS_DIR)/$${mode}_$$corner.tsv \
+	    $(call run_layout,scripts/targets.tcl) > $(TARGETS_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(TARGETS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/check_targets.py --floorplan $(TARGETS_DIR)/floorplan.tsv \
+	  --layout $(TARGETS_DIR)/func_SS.tsv $(TARGETS_DIR)/func_FF.tsv $(TARGETS_DIR)/shift_SS.tsv $(TARGETS_DIR)/shift_FF.tsv \
+	  --limits signoff/$(DESIGN).targets.toml
 
 .PHONY: scan-sim targets
