@@ -20,3 +20,5 @@ d06,2026-12-20,uncommitted,final,34.4,0.0,4.7,,0,,,slews held to half the limit 
 d07,2026-12-20,0617e01,final,13.0,0.0,1.5,1,0,12257.2,75543,select inverters beside the muxes; test-mode nets cut at 60 um; sign-off slack and electrical passed (setup +11.3 ps and hold +3.6 ps there)
 s01,2026-12-20,uncommitted,sign-off (all but function),42.8,0.0,-7.9,n/a,13,12169,,netlist unreadable on clashing clock-step names; shift hold and slews missed; see s01.rst
 s02,2026-12-20,0617e01,sign-off (whole),11.3,0.0,3.6,n/a,12,12257,75543,25 checks passed; ir (VDD 5.19% VSS 4.56%) and 12 M4 spacing markers failed; see s01.rst
+k01,2026-12-20,bd3ee3d,final,42.3,0.0,4.7,11,0,12264.7,74976,baseline from an empty build; scan_clk insertion 318.3 to 347.3 ps at SS in shift mode (360.6 ps latest in the targets check); macro clocks -41.4 to -24.1 ps at FF; sign-off clocks and slack passed (setup +44.5 ps and hold +9.6 ps there); see k01.rst
+k02,2026-12-20,a04dc73,final,37.5,0.0,10.1,7,0,12292.0,75131,scan clock trunk driven by its port buffer; schedule planned at SS and FF; targets check passed in both modes at both corners (scan_clk 317.1 ps at SS); sign-off clocks and slack passed (setup +40.0 ps and hold +9.7 ps there); route stage finished by hand after the pass against the kit's SRAM abstract left 2 M4 spacing violations; see k01.rst
