@@ -783,8 +783,9 @@ ps with the derate of a typical-only view), and the hold uncertainty adds 8
 ps. At FF a scan flop's clock-to-output is about 40 ps (SDFHx1 at 20 ps clock
 slew and 1.44 fF, with the 0.95 early derate). With a common clock each of the
 640 inputs would fall about 23 ps short before its wire delay, and a BUFx2
-gives about 14 ps at FF, so each would need about two hold buffers. A macro
-clock 60 ps early turns that into about 37 ps of margin. It also starts the
+gives about 14 ps at FF, so each would need about two hold buffers. The
+macro clock, 60 ps early at SS and 34 ps early at FF, turns that into about
+11 ps of margin at FF. It also starts the
 read access 60 ps earlier, and it takes 60 ps from the setup slack of the
 macro inputs, which had 207 ps after placement (run p07, an estimate).
 
@@ -802,8 +803,43 @@ of -30 ps leaves 40 - 8 - 30 = 2 ps before the output buffer's own delay, so
 -30 ps is the most the schedule may give these registers. Any port register
 with an offset is listed with its reason for sign-off.
 
-The tree has not been built in a recorded run yet, so none of these figures
-is measured.
+The tree builder places the core mux at the root of the core tree, near the
+middle of the die, about 120 um from the ``scan_clk`` port on the west edge.
+In shift mode ``scan_clk`` crosses that distance from its port buffer, an
+LVT ``BUFx12f`` that drives the trunk alone on a wire routed as a clock net,
+and reaches the core mux about 13 ps after ``core_clk`` reaches it from the
+north edge. The register mux stays beside the port with a ``scan_clk``
+buffer of its own. In shift mode that input is delayed until the register
+tree's mean arrival matches the core tree's at SS, because the register tree
+is far smaller and would otherwise come out early.
+
+After routing in run k02 the targets check read these latest arrivals and
+skews, with the derates taken off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Insertion delay, SS / FF (ps)
+     - Skew, SS / FF (ps)
+   * - ``core_clk``
+     - func
+     - 304.8 / 170.9
+     - 28.5 / 17.3
+   * - ``reg_clk``
+     - func
+     - 155.7 / 83.8
+     - 6.6 / 5.0
+   * - ``scan_clk``
+     - shift
+     - 317.1 / 183.9
+     - 28.5 / 28.9
+
+The macro clocks came out at -63.4 to -51.5 ps at SS and -39.2 to -26.6 ps
+at FF, and the two groups planned at 0 stayed within 15 ps of it. The paths
+into the macros kept 33.8 ps of hold slack at FF, and those out of them
+162.5 ps.
 
 Timing budget
 -------------
