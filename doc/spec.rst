@@ -777,39 +777,56 @@ clocks the register port alone.
 
    * - Target
      - Limit
-   * - insertion delay
+   * - insertion delay, every clock of both modes
      - at most 350 ps
    * - skew among sinks without a scheduled offset
      - at most 80 ps
    * - scheduled offset after routing
-     - within ±20 ps of the schedule
+     - within ±20 ps of the plan for the corner
    * - any scheduled offset
      - at most 150 ps
 
-An offset is a group's clock arrival at SS less the mean arrival at the
-unscheduled sinks of ``core_clk``. The schedule, with a reason for each group,
-is kept in ``flow/skew_schedule.tcl``.
+The clock targets hold at SS and at FF, for ``core_clk`` and ``reg_clk`` in
+func mode and for ``scan_clk`` in shift mode. An offset is a group's clock
+arrival less the mean arrival at the unscheduled sinks of ``core_clk`` in
+func mode, at the same corner. The schedule, with a reason for each group and
+its planned offset at each corner, is kept in ``flow/skew_schedule.tcl``.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Sinks
-     - Offset
+     - Plan at SS
+     - Plan at FF
      - Reason
    * - macro clocks
      - ``rclk`` and ``wclk`` of the eight SRAMs
-     - about -60 ps
+     - -60 ps
+     - -34 ps
      - hold on the macro inputs, and more of the cycle for the read access
    * - crossbar register
      - ``u_xbar.group_word`` (195 flops)
+     - 0
      - 0
      - the SRAM read into it had 425 ps of slack after placement (run p07,
        an estimate)
    * - transmit port registers
      - ``tx_word`` and ``tx_req`` registers (544 flops)
      - 0
+     - 0
      - kept at 0 unless post-tree timing asks for an early offset
+
+An early offset is made of tree delay: the sinks hang on a tree node above
+the leaves, and the offset is the delay of the tree below that node less the
+buffer that drives them. It therefore shrinks with the tree at FF, and the
+FF plan is the SS plan times the FF-to-SS delay ratio of that part of the
+tree. After routing in run k01 the core tree from the nodes that carry the
+macro clocks down to the unscheduled sinks took 103.3 to 141.9 ps at SS and
+58.6 to 81.8 ps at FF, a ratio of 0.57, so the FF plan of the macro clocks is
+-60 × 0.57 = -34 ps. The step that hangs the early sinks times each
+candidate node and buffer at both corners, and keeps the one whose worse
+corner lies closest to its plan.
 
 The macro offset is driven by hold. Each macro has 80 inputs driven by logic
 (two 7-bit addresses, two enables and 64 data bits), 640 in all, besides its
@@ -818,8 +835,9 @@ ps with the derate of a typical-only view), and the hold uncertainty adds 8
 ps. At FF a scan flop's clock-to-output is about 40 ps (SDFHx1 at 20 ps clock
 slew and 1.44 fF, with the 0.95 early derate). With a common clock each of the
 640 inputs would fall about 23 ps short before its wire delay, and a BUFx2
-gives about 14 ps at FF, so each would need about two hold buffers. A macro
-clock 60 ps early turns that into about 37 ps of margin. It also starts the
+gives about 14 ps at FF, so each would need about two hold buffers. The
+macro clock, 60 ps early at SS and 34 ps early at FF, turns that into about
+11 ps of margin at FF. It also starts the
 read access 60 ps earlier, and it takes 60 ps from the setup slack of the
 macro inputs, which had 207 ps after placement (run p07, an estimate).
 
@@ -837,8 +855,43 @@ of -30 ps leaves 40 - 8 - 30 = 2 ps before the output buffer's own delay, so
 -30 ps is the most the schedule may give these registers. Any port register
 with an offset is listed with its reason for sign-off.
 
-The tree has not been built in a recorded run yet, so none of these figures
-is measured.
+The tree builder places the core mux at the root of the core tree, near the
+middle of the die, about 120 um from the ``scan_clk`` port on the west edge.
+In shift mode ``scan_clk`` crosses that distance from its port buffer, an
+LVT ``BUFx12f`` that drives the trunk alone on a wire routed as a clock net,
+and reaches the core mux about 13 ps after ``core_clk`` reaches it from the
+north edge. The register mux stays beside the port with a ``scan_clk``
+buffer of its own. In shift mode that input is delayed until the register
+tree's mean arrival matches the core tree's at SS, because the register tree
+is far smaller and would otherwise come out early.
+
+After routing in run k02 the targets check read these latest arrivals and
+skews, with the derates taken off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Insertion delay, SS / FF (ps)
+     - Skew, SS / FF (ps)
+   * - ``core_clk``
+     - func
+     - 304.8 / 170.9
+     - 28.5 / 17.3
+   * - ``reg_clk``
+     - func
+     - 155.7 / 83.8
+     - 6.6 / 5.0
+   * - ``scan_clk``
+     - shift
+     - 317.1 / 183.9
+     - 28.5 / 28.9
+
+The macro clocks came out at -63.4 to -51.5 ps at SS and -39.2 to -26.6 ps
+at FF, and the two groups planned at 0 stayed within 15 ps of it. The paths
+into the macros kept 33.8 ps of hold slack at FF, and those out of them
+162.5 ps.
 
 Timing budget
 -------------
