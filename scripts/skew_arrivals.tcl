@@ -26,14 +26,14 @@ puts $output [format "reference\t%s\t%d\t%.2f" $clock [llength $reference_pins] 
 set groups [scheduled_sinks]
 foreach entry $::skew_schedule {
   set group [dict get $entry group]
-  set offset_ff [expr {[dict exists $entry offset_ff] ? [dict get $entry offset_ff] : "-"}]
+  set planned [dict get $entry planned]
   set arrivals [lmap pin [dict get $groups $group] { expr {[clock_arrival $clock $pin] - $reference} }]
   if {![llength $arrivals]} {
     utl::error FLW 991 "no sink of the $group matches [dict get $entry sinks]"
   }
   set sorted [lsort -real $arrivals]
   puts $output [format "group\t%s\t%d\t%s\t%s\t%.2f\t%.2f\t%.2f\t%s\t%s" $group [llength $arrivals] \
-    [dict get $entry offset] $offset_ff [lindex $sorted 0] [lindex $sorted end] [mean $arrivals] \
+    [dict get $planned SS] [dict get $planned FF] [lindex $sorted 0] [lindex $sorted end] [mean $arrivals] \
     [join [dict get $entry sinks] " "] [regsub -all {\s+} [dict get $entry reason] " "]]
 }
 close $output
