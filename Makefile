@@ -128,11 +128,10 @@ $(BUILD)/grt.done: $(BUILD)/grt.inputs
 	touch $@
 
 # detailed route on the run-time copy of the SRAM abstract, a second pass of
-# the router on the kit's own abstract, and fill, timed on extracted
-# parasitics
+# the router on the kit's own abstract, and fill
 route: $(BUILD)/route.done
 
-$(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl flow/macro_eco.tcl
+$(BUILD)/route.done: $(BUILD)/grt.done flow/macro_eco.tcl
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
 	$(ORFS) $(ORFS_RESULTS)/5_2_route.odb
 	ODB=$(ORFS_RESULTS)/5_2_route.odb DEF=$(BUILD)/route_abstract.def $(call run_layout,flow/write_def.tcl)
@@ -140,17 +139,20 @@ $(BUILD)/route.done: $(BUILD)/grt.done flow/extract.tcl flow/macro_eco.tcl
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/macro_eco.tcl) > $(BUILD)/route_macro_eco.log 2>&1
 	$(ORFS) route
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
-	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1
-	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	touch $@
 
-# ECO on the routed database: hold, slew and capacitance misses mended one
-# mode at a time, each on parasitics extracted after the last change
+# ECO on the routed database: nets left with router violations routed again,
+# then hold, slew and capacitance misses mended one mode at a time, each on
+# parasitics extracted after the last change
 eco: $(BUILD)/eco.done
 
-$(BUILD)/eco.done: $(BUILD)/route.done flow/eco.tcl flow/extract.tcl flow/config.mk
+$(BUILD)/eco.done: $(BUILD)/route.done flow/eco_markers.tcl flow/eco.tcl flow/extract.tcl flow/config.mk
 	cp $(ORFS_RESULTS)/5_route_before_eco.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=5_4_eco_markers \
+	  ECO_MARKERS=$(BUILD)/route_macro_drc.rpt
+	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1 || { tail -5 $(BUILD)/route_extract.log; exit 1; }
+	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	for mode in func shift; do \
 	  ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/eco_$$mode.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call run_layout,flow/extract.tcl) > $(BUILD)/eco_extract_$$mode.log 2>&1 || exit 1; \

@@ -22,7 +22,8 @@ set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
 utl::info FLW 991 [format "%s mode before the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
   $::SIGNOFF_MODE $setup $hold $slews $capacitances]
-if {$hold >= $hold_margin && $slews == 0 && $capacitances == 0} {
+
+if {$hold >= $hold_margin && $slews == 0 && $capacitances == 0 } {
   utl::info FLW 992 "$::SIGNOFF_MODE mode: nothing to mend"
   exit
 }
@@ -64,6 +65,12 @@ utl::info FLW 993 "$touched cells new or resized"
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_$::SIGNOFF_MODE.rpt
+set stream [open $::env(REPORTS_DIR)/5_4_eco_$::SIGNOFF_MODE.rpt]
+set markers [regexp -all {violation type} [read $stream]]
+close $stream
+if {$markers} {
+  utl::warn FLW 996 "$markers router violations are left after the $::SIGNOFF_MODE-mode ECO"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 994 "placement violations after the ECO: [check_placement -verbose]"

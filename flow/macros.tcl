@@ -58,6 +58,25 @@ foreach {even odd} $macros {
     [expr {[$east_box xMin] / double($dbu) - $halo_x}] [expr {[$east_box yMax] / double($dbu) + $halo_y}]]
 }
 
+# M3 keep-out along each pin column, so that the last 0.5 um into a pin runs
+# on M4. A via from M3 next to a pin put the wire's end within the
+# end-of-line keep-out of the supply stripe beside it, which the router
+# could not mend against the kit's abstract (runs k02 and d13).
+set keepout 0.5
+set m3 [[ord::get_db_tech] findLayer M3]
+foreach entry $macros {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + round($keepout * $dbu)}]
+  } else {
+    set x0 [expr {[$box xMin] - round($keepout * $dbu)}]
+    set x1 [$box xMin]
+  }
+  odb::dbObstruction_create $block $m3 $x0 [$box yMin] $x1 [$box yMax]
+}
+
 foreach entry $macros {
   set inst [lindex $entry 1]
   set box [$inst getBBox]
