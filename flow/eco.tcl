@@ -1,6 +1,4 @@
-# One mode a session, on extracted parasitics of the routed database. Only
-# hold, slew and capacitance misses are mended here; setup is left to the
-# repairs before routing.
+# One mode a session, on extracted parasitics of the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -23,7 +21,7 @@ set capacitances [sta::max_capacitance_violation_count]
 utl::info FLW 991 [format "%s mode before the ECO: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
   $::SIGNOFF_MODE $setup $hold $slews $capacitances]
 
-if {$hold >= $hold_margin && $slews == 0 && $capacitances == 0 } {
+if {$hold >= $hold_margin && $setup >= $setup_margin && $slews == 0 && $capacitances == 0} {
   utl::info FLW 992 "$::SIGNOFF_MODE mode: nothing to mend"
   exit
 }
@@ -39,7 +37,13 @@ global_route -start_incremental
 if {$slews || $capacitances} {
   repair_design
 }
-if {$hold < $hold_margin} {
+# Hold buffers from the repairs before routing can outlast the skew that
+# called for them, which left the tx_req inputs 11 ps of setup with 50 ps of
+# hold at FF (run d13d).
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
+if {[worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 detailed_placement
