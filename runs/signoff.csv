@@ -2,16 +2,16 @@ name,figure,value
 kufstein_gbx,bench_cycles,20761
 kufstein_gbx,bench_row_latency_max,3
 kufstein_gbx,bench_throughput_gbps,138.79
-kufstein_gbx,cell_area_um2,12257.2
+kufstein_gbx,cell_area_um2,12427.9
 kufstein_gbx,core_area_um2,25043.2
 kufstein_gbx,die_area_um2,26469.5
 kufstein_gbx,excepted_endpoints,180
 kufstein_gbx,exceptions,24
-kufstein_gbx,hold_slack_ns,0.003553
+kufstein_gbx,hold_slack_ns,0.017526
 kufstein_gbx,max_delays_ns,10.931
 kufstein_gbx,period_ns,0.931
-kufstein_gbx,power_mw,112.519
-kufstein_gbx,setup_slack_ns,0.011348
+kufstein_gbx,power_mw,112.904
+kufstein_gbx,setup_slack_ns,0.020056
 kufstein_gbx,synth_cells,65134
 kufstein_gbx,timed_endpoints,62479
-kufstein_gbx,wire_length_um,463523
+kufstein_gbx,wire_length_um,466257
