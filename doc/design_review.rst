@@ -45,7 +45,8 @@ listed in the testbench's own README.
        row); reference model latency test
    * - 3
      - Rows that complete less than six cycles apart miss the eight-cycle
-       bound when a write port used by two lanes delays the leading lane of a row at a write port that two lanes use.
+       bound when a write port that two lanes share delays the leading lane
+       of a row.
      - medium
      - Fixed write priority for the lower lane of each pair and evenly
        spaced receive words (see finding 12). The bound is checked on every
@@ -77,9 +78,10 @@ listed in the testbench's own README.
      - Static IR fed at point sources at assumed bumps exceeds 2.5%.
      - medium
      - IR is fed over the block's M9 supply pins, and the bump-to-grid drop
-       is the chip's share. The macro row gets denser M7 and M8 straps.
-     - sign-off ``ir`` check, run s02: 5.19% on VDD and 4.56% on VSS at the
-       SRAMs, still open
+       is the chip's share. Every SRAM supply stripe is strapped on M5, with
+       M6 and M7 over each macro and the core's M8 across the row.
+     - sign-off ``ir`` check: 5.19% on VDD in run s02, then 1.09% on the
+       worst rail with the new grid (runs i02 and s03)
    * - 8
      - The planned cell count forces RX_LANES to 12, where the sixteen-lane
        workload cannot be built.
@@ -94,8 +96,9 @@ listed in the testbench's own README.
      - Macro clock pins, and any early port registers, hang on an upper tree
        node chosen for the planned offset. Leaf buffers serve only late
        offsets.
-     - ``make targets``, run d07: SRAM clocks at -69.8 to -62.2 ps, other
-       sinks at most 303 ps of insertion delay at SS
+     - ``make targets``, run s03: SRAM clocks at -68.9 to -54.9 ps at SS
+       (plan -60) and -39.2 to -31.8 ps at FF (plan -34), other sinks at
+       most 337.5 ps of insertion delay at SS
    * - 10
      - Transmit lanes that choose skip or payload independently can put
        different rows between two sync words, so a far-end receiver that
@@ -133,7 +136,7 @@ listed in the testbench's own README.
      - Port delays count from the mean clock arrival at the port registers
        (the sign-off command's reference). The integration notes give that
        arrival to chip integration as a requirement on the PHY clocks.
-     - sign-off ``clocks`` and ``slack`` checks, run s02 (pass)
+     - sign-off ``clocks`` and ``slack`` checks, runs s02 and s03 (pass)
    * - 14
      - A core reset shorter than a ``reg_clk`` period can be missed by the
        register side while a status read is pending, and the port hangs.

@@ -76,16 +76,26 @@ and stages exchange the design as DEF.
      - ``doc-tables``
      - :doc:`skew_schedule`, :doc:`hold_buffers`, :doc:`pin_order`
      - available
+   * - ECO stage on the routed database
+     - ``eco``
+     - ``build/kufstein_gbx/eco_timing_*.rpt``
+     - available
+   * - final routed database and its parasitics
+     - ``gds``
+     - ``build/kufstein_gbx/orfs/results/asap7/kufstein_gbx/base/6_final.odb``
+       and ``6_final.spef``
+     - available
    * - full sign-off from a clean checkout
      - ``signoff``
-     -
-     - planned
+     - ``build/signoff/full/``, figures in ``runs/signoff.csv``
+     - available, SIGNOFF PASS in run s03
 
 The skew schedule, with the reason for each offset, is in
 ``flow/skew_schedule.tcl``. Its planned and achieved arrivals, the hold
 buffers and both PHY pin orders are tables generated from the final routed
-database by ``make doc-tables``. Figures in these notes come from layout run
-d10 unless another run is named.
+database by ``make doc-tables``. Figures in these notes come from run s03,
+the layout that ``make signoff`` rebuilt from a clean checkout, unless
+another run is named.
 
 Pins
 ----
@@ -198,9 +208,11 @@ block's mean arrival at the same corner, must fit inside the PHY's share.
 In short, no PHY input of the block may change before the block's mean
 arrival, and the transmit PHY must accept a change of ``tx_word`` from that
 arrival on. In the routed block the mean ``core_clk`` arrival at the
-unscheduled registers is 280.4 ps at SS and 158.0 ps at FF, and the mean
-``reg_clk`` arrival is 150.0 ps at SS and 79.8 ps at FF, each counted from
-the clock pin.
+unscheduled registers is 286.3 ps at SS and 159.7 ps at FF, and the mean
+``reg_clk`` arrival is 139.6 ps at SS and 74.1 ps at FF, each counted from
+the clock pin (the flow's report on extracted parasitics). The PHY
+registers' own clocks must match that arrival at each corner within the
+PHY's share of the budgets above.
 
 Skew schedule and hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -208,11 +220,15 @@ Skew schedule and hold buffers
 Three groups of sinks have a planned offset from the mean ``core_clk``
 arrival. :doc:`skew_schedule` gives each group's reason and its planned and
 achieved offsets at SS and FF. The SRAM clocks are scheduled 60 ps early at
-SS and arrive 44.1 to 63.9 ps early. The crossbar register and the transmit
-port registers are planned at 0.
+SS and 34 ps early at FF (the SS plan scaled by the tree's delay ratio of
+0.57), and arrive 54.9 to 68.9 ps early at SS and 31.8 to 39.2 ps early at
+FF. The crossbar register and the transmit port registers are planned at 0
+and stay within 14.2 ps of it at both corners.
 
-The hold buffers of the routed block are counted in :doc:`hold_buffers`: 4,087
-cells with 370.3 um2, 3.02% of the standard-cell area, against a limit of 8%.
+The hold buffers of the routed block are counted in :doc:`hold_buffers`:
+6,443 cells with 558.0 um2, 4.49% of the standard-cell area, against a limit
+of 8%. 1,903 of them come from the ECO stage on the routed database, which
+mends hold to 15 ps at FF in both modes.
 A hold buffer is a cell that timing repair inserted for hold, which it names
 ``hold<N>``. The share is taken of the standard-cell area without the SRAMs,
 taps, fillers and decaps, which is the same count as ``make targets`` makes.
@@ -305,9 +321,14 @@ the block use M1 to M7, and M8 and M9 carry only the supply.
 
 The block's static IR drop is limited to 2.5% of the supply on each rail,
 counted from its M9 pins, at the typical corner with 3 mW for each of its
-eight SRAMs. The drop from the bumps to those pins is the chip's share, and
-it must be budgeted by the chip in addition to the block's, because the drops
-add. The block's IR drop has not been analysed yet.
+eight SRAMs. With each M9 strap held at the supply along its length, the
+block's own drop is 1.09% (7.7 mV) on the worst rail, at the SRAMs (run
+s03), from 112.9 mW at the workload, of which the SRAM row draws 71.5 mW.
+The drop from the bumps to those pins is the chip's share, and it must be
+budgeted by the chip in addition to the block's, because the drops add.
+Under the same 2.5%, about 10 mV (1.4%) is left to the chip. The chip grid
+should feed all nine straps of each net along their full height, because the
+SRAM row across the middle draws most of the current.
 
 Test
 ----
@@ -336,10 +357,10 @@ Within a chain the register tree's flops come first. Where a chain passes to
 the core tree, a negative-level latch on the register tree's clock holds the
 bit for half a cycle. In shift mode the register tree's ``scan_clk`` is
 delayed by five buffers (``scan_clk_delay_<N>``), which brought the two trees
-to within 0.1 ps of each other at SS when the tree was built. After routing,
-``scan_clk`` reaches the flops outside the skew schedule 318.3 to 347.3 ps
-after its pin at SS (mean 329.1 ps) and 175.1 to 199.7 ps at FF (mean
-188.9 ps).
+to within 3.4 ps of each other at SS when the tree was built. After routing,
+``scan_clk`` reaches the flops outside the skew schedule 296.4 to 326.3 ps
+after its pin at SS (mean 306.0 ps) and 161.0 to 190.9 ps at FF (mean
+178.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +432,7 @@ for its top cell and outline, the LEF and each corner's model under a wrapper
 netlist in the layout tool, and the model alone in a static timer. Every budgeted port is timed with a delay of
 0 on its own clock and no uncertainty, in both readers and in the routed
 block, and the check fails on a difference over 5 ps. The models agree with
-the block within 0.6 ps at both corners.
+the block within 0.7 ps at both corners (run s03).
 
 .. list-table::
    :header-rows: 1
@@ -422,35 +443,36 @@ the block within 0.6 ps at both corners.
      - FF (ps)
    * - ``rx_word``, ``rx_valid``
      - setup, before the edge
-     - -10.8
-     - -32.8
+     - 10.7
+     - -25.2
    * - ``rx_word``, ``rx_valid``
      - hold, after the edge
-     - 173.5
-     - 114.5
+     - 150.2
+     - 99.2
    * - ``tx_req``
      - setup, before the edge
-     - -30.4
-     - -40.5
+     - -11.9
+     - -32.0
    * - ``tx_req``
      - hold, after the edge
-     - 157.1
-     - 107.0
+     - 140.8
+     - 97.5
    * - ``tx_word``
      - clock to output, latest and earliest
-     - 483.7, 362.9
-     - 257.0, 200.4
+     - 474.1, 359.0
+     - 254.9, 198.1
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup and hold
-     - 476.9, 60.3
-     - 218.9, 39.0
+     - 372.3, 21.5
+     - 171.9, 21.6
    * - ``reg_ack``, ``reg_rdata``
      - clock to output, latest and earliest
-     - 403.6, 291.1
-     - 197.6, 148.3
+     - 372.0, 282.0
+     - 183.7, 143.3
 
-The figures are the worst over each group of ports, with the block's 5%
-derates and a 10 fF load on each output. A negative setup figure allows the
+The figures are the worst over each group of ports in the routed block of
+run s03, as ``make views-check`` times them, with the block's 5% derates and
+a 10 fF load on each output. A negative setup figure allows the
 input to change after the clock edge at the pin, because the insertion delay
 is longer than the input path. For ``scan_in``, ``core_rst_n`` and
 ``reg_rst_n`` the models give plain setup arcs, where the block bounds these

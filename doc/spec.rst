@@ -469,10 +469,10 @@ count comes nearest the first estimate of 50,000 cells.
      - 15,005
      - synthesis of the frozen RTL, d10
 
-The planned size of the block is therefore 65,142 synthesized cells, about
-75,000 after scan, the clock tree and repair (74,976 in layout run d10). The
-specification's cell limit of 100,000 is a ceiling at twice the first
-estimate. Twelve lanes at 12.5 Gb/s offer 12 x 12.5 x 64/67 x 124/128 =
+The planned size of the block is therefore 65,142 synthesized cells, and
+about 77,000 after scan, the clock tree, repair and the ECO stage (77,307 in
+run s03). The specification's cell limit of 100,000 is a ceiling at twice
+the first estimate. Twelve lanes at 12.5 Gb/s offer 12 x 12.5 x 64/67 x 124/128 =
 138.8 Gb/s of payload, against the specification's throughput goal of
 138.0 Gb/s.
 
@@ -972,19 +972,20 @@ Test
 ----
 
 Every flop is a scan flop (SDFHx of the same size and threshold), except the
-four flops of the two reset synchronizers, which have an asynchronous reset
-and no scan twin. The flops are swapped after the floorplan, and sixteen
+six flops of the three reset synchronizers (``core_rst_n`` and ``reg_rst_n``
+into their own domains, and ``core_rst_n`` into the register side), which
+have an asynchronous reset and no scan twin. The flops are swapped after the floorplan, and sixteen
 chains are stitched by location after global placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (run p07)
+     - Value (run d13d)
    * - chains
      - 16
    * - flops per chain
-     - 869 or 870
+     - 937 or 938
    * - lockup latches
      - 7
 
@@ -1001,7 +1002,8 @@ Each ``scan_out`` is the last flop of its chain ANDed with ``scan_en``, so
 func mode has no path to it and it stays 0. The lane clock gates take
 ``scan_mode`` on their test enable, so every lane clock runs in shift mode,
 and ``scan_mode`` holds the reset synchronizers' outputs inactive. There is
-no capture mode. The scan chains have not been simulated yet.
+no capture mode. ``make scan-sim`` shifts a pattern through every chain of
+the routed netlist.
 
 Protocol models
 ---------------
