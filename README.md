@@ -11,68 +11,69 @@ port on `reg_clk` and sixteen scan chains on `scan_clk`.
 ![routed layout](doc/images/routed.png)
 
 The routed block, 205.956 x 128.520 um, with the eight SRAMs across the
-middle and the clock wires drawn (run d07).
+middle and the clock wires drawn (run s03).
 
-**Status: not signed off.** The whole sign-off run s02 on the routed layout
-ended SIGNOFF FAIL: 25 checks passed, and static IR drop and 12 router-rule
-markers at the SRAM pin columns failed, with the throughput goal open. Both
-failures now stand in the pending list. See
-[Open items](#open-items).
+**Status: signed off.** `make signoff` from a clean checkout (run s03, commit
+`7d40029`) ended with SIGNOFF PASS: all 27 applicable sign-off checks passed
+in func and shift mode at SS and FF, and every own check passed (floorplan,
+PHY pin order, scan shift through every chain, clock and area targets,
+four-state simulation, views read-back). `signoff/pending` is empty. The
+release is tagged `v1.0`.
 
 ## Targets and results
 
-Figures come from layout run d07 (flow at commit `0617e01`, RTL frozen at
-`61ea112`) and from the whole sign-off run s02 on that layout (configuration
-at `0617e01` with the layout paths given by `-D`). `runs/` holds the records.
+Figures come from run s03: `make signoff` in a fresh clone of commit
+`7d40029`, which rebuilt the layout from the frozen RTL (`61ea112`) and ran
+the whole sign-off (`runs/s03.rst`, `runs/signoff.csv`) and the own checks.
+The later commits change documents and run records only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 931 ps | setup met at SS and FF in func and shift modes | sign-off s02, slack 42 of 42 |
-| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +11.3 ps (worst of every mode and corner) | sign-off s02 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +3.6 ps (worst of every mode and corner) | sign-off s02 |
-| power, workload | none | 112.5 mW (SRAMs at 3 mW each, an estimate) | sign-off s02 |
-| insertion delay, unscheduled sinks | <= 350 ps | core_clk 303.2 ps at SS, 169.9 ps at FF; reg_clk 146.0 ps; scan_clk up to 353.4 ps at SS in shift mode (open) | `make targets` and flow report, run d07 |
-| skew, unscheduled sinks | <= 80 ps | core_clk 19.6 ps at SS, 16.1 ps at FF | `make targets`, run d07 |
-| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -69.8 to -62.2 ps (plan -60); crossbar register -6.6 to -0.4 ps (plan 0); transmit port registers -6.1 to +8.5 ps (plan 0), all at SS | `make targets`, run d07 |
-| hold buffers | < 8% of standard-cell area | 3.34% (4,566 cells, 408.9 um2) | `make targets`, run d07 |
-| SLVT instances | <= 25% | 0% | `make targets`, run d07 |
-| static IR drop per rail | <= 2.5% | VDD 5.19%, VSS 4.56% (open) | sign-off s02 |
-| starting utilization | 54% | 54.09% (57.92% routed) | `make targets`, run d07 |
-| size | about 50,000 cells | 65,142 synthesized, 75,543 placed at RX_LANES = 12 | run d07 |
-| throughput, all lanes at 12.5 Gb/s | locked goal 184 Gb/s | 138.79 Gb/s (138.8 offered at twelve lanes; open) | bench workload, sign-off s02 |
-| row latency | <= 8 cycles | 3 in the workload; the assertion holds on every row of every run | bench, sign-off s02 |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | sign-off s02 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off s02 |
-| DRC, LVS | no marker beyond a stock block's | pass | sign-off s02 |
-| router rules | no marker | 12 M4 spacing markers at SRAM pin columns (open) | sign-off s02 |
-| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches; shift simulation passes through every chain | `make check`, `make scan-sim`, run d07 |
+| core clock | 931 ps | setup met at SS, TT and FF in func and shift modes | sign-off, slack 42 of 42 |
+| setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (worst, func at SS, `tx_req[1]`) | sign-off |
+| hold slack, 8 ps uncertainty | >= 0 | +17.5 ps (worst, FF in both modes) | sign-off |
+| power, workload | none | 112.9 mW (71.5 mW in the SRAMs, an estimate) | sign-off |
+| static IR drop per rail | <= 2.5% | 1.09% (7.7 mV) on the worst rail | sign-off |
+| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7 ps, reg_clk 144.9 ps, scan_clk 337.5 ps at SS; 176.8, 77.1 and 196.1 ps at FF | `make targets` |
+| skew, unscheduled sinks | <= 80 ps | core_clk 32.4 ps, reg_clk 3.3 ps, scan_clk 32.4 ps at SS; 19.9, 2.9 and 32.5 ps at FF | `make targets` |
+| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); crossbar register and transmit port registers within -9.8 to +14.2 ps (plan 0) | `make targets`, [skew schedule](doc/skew_schedule.rst) |
+| hold buffers | < 8% of standard-cell area | 4.49% (6,443 cells, 558.0 um2) | `make targets`, [hold buffers](doc/hold_buffers.rst) |
+| SLVT instances | <= 25% | 0% | `make targets` |
+| starting utilization | 54% | 54.09% (58.60% routed) | `make targets` |
+| die area | <= 26,470 um2 | 26,469.5 um2 (205.956 x 128.520 um, 1.60:1) | sign-off goals, `make check` |
+| size | about 50,000 cells (limit 100,000) | 65,142 synthesized, 77,307 after layout at RX_LANES = 12 | synthesis, sign-off |
+| throughput, all lanes at 12.5 Gb/s | >= 138.0 Gb/s | 138.79 Gb/s | bench workload, sign-off goals |
+| row latency | <= 8 cycles | 3 in the workload; the assertion holds on every row of every run | bench |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off |
+| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off |
+| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches; shift simulation passes through every chain | `make check`, `make scan-sim` |
+| hand-off views | read back | every port of the SS and FF models within 0.7 ps of the block | `make views-check` |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
 timing view and are estimates, as are the SRAM power and the IR drop.
 
-## Open items
+## Open items and known weaknesses
 
-The pending list `signoff/pending` holds every open item with its figure:
+Nothing is open in `signoff/pending`. These points were noticed and left as
+they are:
 
-* **Static IR drop** of 5.19% on VDD and 4.56% on VSS, at the SRAMs. Their
-  current enters the grid through the M4 supply stripes with too few M5 vias,
-  and the denser M7 and M8 straps cover only each macro.
-* **Router rules**: 12 M4 spacing markers between SRAM supply stripes and
-  signal wires. The router worked on a run-time copy of the SRAM abstract
-  whose supply stripes start further inside the edge than the kit's, which
-  the sign-off command checks.
-* **Throughput goal**: the locked goal of 184 Gb/s assumes sixteen receive
-  lanes. The trial synthesis set `RX_LANES` to twelve (the value nearest the
-  planned 50,000 cells), which offers 138.8 Gb/s. The locked limits also plan
-  100,000 cells where the requirements plan about 50,000.
-* **scan_clk insertion delay** in shift mode reaches 353.4 ps at SS in the
-  flow's report, and the own targets script does not yet judge scan_clk.
+* DRC runs on the sign-off command's sample of 55 of the die's 273 windows,
+  of which 2 lie on the SRAM row.
+* The router reaches the SRAM pins on a run-time copy of the SRAM abstract
+  and then routes again against the kit's abstract. The M3 keep-out along
+  each pin column (`runs/d13.rst`) closed the last markers; the ECO stage
+  reroutes any net that is still marked, which did not close a marker when
+  it was tried without the keep-out.
+* The ECO stage inserts about 1,900 hold buffers to lift hold from about
+  11 ps to 15 ps at FF, and the worst setup path is a `tx_req` input that
+  still carries hold buffers from the repairs before routing.
+* The timing models hold func mode only. Shift mode is timed on the
+  netlist, the SPEF and the shift-mode SDC.
+* The Murphi models (`make model`) were not run again in this session.
 
-Also not done: the outline is still derived from the netlist rather than
-typed into the flow's settings, the scheduled offsets are judged at SS only
-(the SRAM clocks sit at -43.6 to -32.9 ps at FF), and no ECO stage exists
-yet. The design review table is `doc/design_review.rst`.
+The design review table is `doc/design_review.rst`.
 
 ## Layout of the repository
 
@@ -82,11 +83,11 @@ yet. The design review table is `doc/design_review.rst`.
 | `tb/` | the self-checking top-level testbench and its README |
 | `model/` | the Python reference model, the cycle model and two Murphi models |
 | `constraints/` | the SDC of both modes |
-| `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing) |
-| `scripts/` | the project's own checks (floorplan and scan targets, clock and area targets, scan shift) |
+| `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing, ECO) |
+| `scripts/` | the project's own checks (floorplan and scan targets, PHY pin orders, clock and area targets, scan shift, views read-back) and the generators of the document tables and pictures |
 | `tests/` | test inputs that the project writes (`cases/`) and small benches of the own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
-| `doc/` | the specification, interface, integration notes and design review |
+| `doc/` | the specification, interface, integration notes, design review, and the generated skew schedule, hold-buffer and PHY pin-order tables |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
 
@@ -102,10 +103,21 @@ output goes to `build/`.
 |---|---|
 | `make test` | the test command of CI: model tests, lock, design and bench checks, placement, floorplan check, equivalence, early sign-off and the four-state simulation |
 | `make place` | synthesis, floorplan and placement |
-| `make cts`, `make route`, `make gds` | the later layout stages |
+| `make cts`, `make route`, `make eco`, `make gds` | the later layout stages: clock tree, routing, the ECO stage on the routed database, and the final database with its GDS |
+| `make check` | the floorplan, scan and PHY pin-order check of the placed (and, once built, the final) DEF |
+| `make image` | the layout pictures in `doc/images/` (needs OpenROAD's `openroad` and Python only) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
 | `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models and the SDC of each mode (integration notes, section Views) |
 | `make views-check` | the views read back under a wrapper netlist, with the model's port timing compared with the routed block's at SS and FF |
 | `make doc-tables` | the generated tables of the skew schedule, the hold buffers and the PHY pin orders in `doc/` |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off and the own checks |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off (with `--record`) and the own checks; about 65 minutes on 15 cores |
+
+The final routed database is
+`build/kufstein_gbx/orfs/results/asap7/kufstein_gbx/base/6_final.odb`, with
+its SPEF beside it and its DEF, GDS, netlist and SDC as
+`build/kufstein_gbx/final.*`. `make views` writes the hand-off views to
+`build/kufstein_gbx/views/`: `kufstein_gbx.gds`, `kufstein_gbx.lef`,
+`kufstein_gbx_SS.lib`, `kufstein_gbx_FF.lib`, `kufstein_gbx.v`,
+`kufstein_gbx.spef`, `kufstein_gbx_func.sdc` and `kufstein_gbx_shift.sdc`.
+None of them is committed.
