@@ -96,3 +96,22 @@ Not run
 ``make model`` (the Murphi models) is not part of ``make signoff`` and was
 not run in this session. DRC ran on sign-off's sample of 55 of the die's 273
 windows.
+
+Release run
+-----------
+
+The release commit ``8598517`` differs from ``7d40029`` in documents, run
+records and the tool notes only. ``signoff run signoff/kufstein_gbx.toml
+--release`` ran on it, in the same clone and on the layout that s03 built,
+in 48 minutes:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kufstein_gbx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars nothing may be open, and ``record`` compared the run's
+figures with those that s03 wrote to ``runs/signoff.csv``. ``lock`` is not
+applicable in a clone outside the project's workspace. The release commit is
+tagged ``v1.0``.
