@@ -18,7 +18,8 @@ middle and the clock wires drawn (run s03).
 in func and shift mode at SS and FF, and every own check passed (floorplan,
 PHY pin order, scan shift through every chain, clock and area targets,
 four-state simulation, views read-back). `signoff/pending` is empty. The
-release is tagged `v1.0`.
+release run (`signoff run --release`) on the release commit `8598517` passed
+as well, and that commit is tagged `v1.0`.
 
 ## Targets and results
 
