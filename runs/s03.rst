@@ -115,3 +115,11 @@ Under the release bars nothing may be open, and ``record`` compared the run's
 figures with those that s03 wrote to ``runs/signoff.csv``. ``lock`` is not
 applicable in a clone outside the project's workspace. The release commit is
 tagged ``v1.0``.
+
+Run s04: make signoff on the release commit
+-------------------------------------------
+
+``make signoff`` ran once more in a fresh clone of the release commit
+``8598517``, in 62 minutes. It ended with SIGNOFF PASS (27 checks passed),
+and every own check passed. Its final DEF is byte-for-byte the DEF of s03,
+and the figures that it wrote to ``runs/signoff.csv`` equal s03's.

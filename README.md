@@ -19,7 +19,8 @@ in func and shift mode at SS and FF, and every own check passed (floorplan,
 PHY pin order, scan shift through every chain, clock and area targets,
 four-state simulation, views read-back). `signoff/pending` is empty. The
 release run (`signoff run --release`) on the release commit `8598517` passed
-as well, and that commit is tagged `v1.0`.
+as well, and that commit is tagged `v1.0`. A second `make signoff` from a
+clean clone of `8598517` (run s04) passed again and rebuilt the same DEF.
 
 ## Targets and results
 
