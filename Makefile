@@ -290,6 +290,42 @@ signoff:
 	done; \
 	exit $$status
 
+# functional ECO "lane lock lost" on the routed 1.0 database
+# The committed rtl/, tb/ and model/ stay the 1.0 design. The ECO's patches
+# are applied to a copy in its own build folder, which is synthesized with the
+# same script.
+ECO_NAME := lane_lock_lost
+ECO_DIR := eco/$(ECO_NAME)
+ECO_BUILD := $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+
+eco-source: $(ECO_SOURCE)/source.done
+
+$(ECO_BUILD)/source.inputs: FORCE
+	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.sv tb/* model/*.py tests/*.sv tests/cases/*),)
+
+$(ECO_SOURCE)/source.done: $(ECO_BUILD)/source.inputs
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	rm -rf $(ECO_SOURCE)/model/__pycache__ $(ECO_SOURCE)/model/.pytest_cache
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_BUILD)/synth.inputs: $(ECO_SOURCE)/source.done FORCE
+	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl,$(notdir $(ECO_RTL)) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
+
+$(ECO_NETLIST): RTL := $(ECO_RTL)
+$(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(@D))
+	@cat $(@D)/results.txt
+
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.
 check: $(BUILD)/place.done
@@ -385,4 +421,4 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views views-check doc-tables signoff eco FORCE
+	model-tests bench test image clean views views-check doc-tables signoff eco eco-source eco-synth FORCE
