@@ -276,10 +276,28 @@ meaning (it reads 1 when the captured N is zero).
    * - ``0x110``
      - ``ROW_LATENCY_MAX``
      - 7:0 worst row latency in cycles since restart
+   * - ``0x114``
+     - ``LANE_LOCK_LOST``
+     - bit l: receive lane l has lost lock since the last restart (release
+       1.1 on)
    * - ``0x140 + 4l``
      - ``LANE_ERRORS[l]``
      - 15:0 CRC32 mismatches, 23:16 words with illegal framing bits, each
        saturating
+
+``LANE_LOCK_LOST`` is present from release 1.1; release 1.0 reads 0 at
+``0x114``. Bit l is set when receive lane l, with l below the applied N, goes
+from locked to not locked, and it stays set until the next restart. The bit
+is set one ``core_clk`` cycle after ``LANE_LOCK`` bit l falls. A
+lock that ends because of a restart or a core reset sets no bit, because both
+clear the register while they clear the lanes. Bits of lanes at or above N
+read 0.
+
+A lane that loses lock after the aligner has armed also raises
+``ALIGN_ERROR``, which is a single bit for the whole link. ``LANE_LOCK_LOST``
+adds which lanes lost lock, and it also records a loss before the aligner
+arms, which raises no alignment error, and a loss on a lane that has since
+locked again.
 
 Where requests meet
 -------------------

@@ -248,6 +248,14 @@ when
 The alignment error holds the read pointer and keeps the link down until the
 next restart.
 
+From release 1.1 the core also keeps a lock-lost flag for each active lane
+(``LANE_LOCK_LOST`` in :doc:`interface`). A register holds each lane's lock
+from the cycle before, masked to lanes below N, and the flag is set when that
+register is 1 and the lane's lock is 0. A restart or a core reset clears both
+registers in the same cycles in which it clears the lanes' lock, so neither
+sets a flag. The flags are added by a functional ECO on the routed 1.0
+database, described under Release 1.1 below.
+
 Unstripe and crossbar
 ---------------------
 
