@@ -32,11 +32,13 @@ CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow
 all: place
 
 # A stage runs again when the content of its inputs changes. Each stamp holds
-# the hashes of its inputs and is rewritten only when they differ.
+# the hashes of its inputs and is rewritten only when they differ. Paths are
+# kept relative, so that a build folder brought under a new checkout is still
+# current.
 # $(1): input files, $(2): settings
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -131,7 +133,10 @@ $(BUILD)/grt.done: $(BUILD)/grt.inputs
 # the router on the kit's own abstract, and fill
 route: $(BUILD)/route.done
 
-$(BUILD)/route.done: $(BUILD)/grt.done flow/macro_eco.tcl
+$(BUILD)/route.inputs: $(BUILD)/grt.done FORCE
+	$(call stamp,$(BUILD)/grt.inputs flow/macro_eco.tcl flow/config.mk,$(LAYOUT_VERSION))
+
+$(BUILD)/route.done: $(BUILD)/route.inputs
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
 	$(ORFS) $(ORFS_RESULTS)/5_2_route.odb
 	ODB=$(ORFS_RESULTS)/5_2_route.odb DEF=$(BUILD)/route_abstract.def $(call run_layout,flow/write_def.tcl)
@@ -146,7 +151,10 @@ $(BUILD)/route.done: $(BUILD)/grt.done flow/macro_eco.tcl
 # parasitics extracted after the last change
 eco: $(BUILD)/eco.done
 
-$(BUILD)/eco.done: $(BUILD)/route.done flow/eco_markers.tcl flow/eco.tcl flow/extract.tcl flow/config.mk
+$(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
+	$(call stamp,$(BUILD)/route.inputs flow/eco_markers.tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/eco.done: $(BUILD)/eco.inputs
 	cp $(ORFS_RESULTS)/5_route_before_eco.odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=5_4_eco_markers \
 	  ECO_MARKERS=$(BUILD)/route_macro_drc.rpt
@@ -167,7 +175,10 @@ $(BUILD)/eco.done: $(BUILD)/route.done flow/eco_markers.tcl flow/eco.tcl flow/ex
 # final report, GDS and the hand-off files: GDS, DEF, netlist and SDC
 gds: $(BUILD)/gds.done
 
-$(BUILD)/gds.done: $(BUILD)/eco.done flow/write_def.tcl
+$(BUILD)/gds.inputs: $(BUILD)/eco.done FORCE
+	$(call stamp,$(BUILD)/eco.inputs flow/write_def.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/gds.done: $(BUILD)/gds.inputs
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) finish
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
