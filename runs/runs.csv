@@ -34,5 +34,5 @@ d13c,2026-12-20,193c562+,route (ECO),,,,,3,,,marked net rerouted from a new glob
 d13d,2026-12-20,c70d415,final (ECO),11.3,0.0,17.6,,0,12427.9,77307,M3 keep-out 0.5 um along each SRAM pin column; 0 markers after the second pass; setup +11.3 ps on tx_req[1]; see d13.rst
 d14,2026-12-20,7d40029,final (ECO),23.6,0.0,17.6,,0,,,ECO stage repairs setup below 20 ps before hold: one hold buffer sized down on tx_req[1] (11.3 to 25.8 ps); make eco alone in 3.3 minutes
 s03,2026-12-20,7d40029,make signoff (clean clone),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; see s03.rst
-rel1,2026-12-20,8598517,sign-off --release (s03 layout),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS under the release bars with 28 checks passed; tagged v1.0; see s03.rst
+rel1,2026-12-20,8598517,sign-off --release (s03 layout),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS under the release bars with 28 checks passed; release 1.0; see s03.rst
 s04,2026-12-20,8598517,make signoff (clean clone of the release commit),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; final DEF identical to s03; see s03.rst

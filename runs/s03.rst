@@ -113,8 +113,8 @@ in 48 minutes:
 
 Under the release bars nothing may be open, and ``record`` compared the run's
 figures with those that s03 wrote to ``runs/signoff.csv``. ``lock`` is not
-applicable in a clone outside the project's workspace. The release commit is
-tagged ``v1.0``.
+applicable in a clone outside the project's workspace. Release 1.0 is the
+commit ``8598517``, named by its commit and carrying no tag.
 
 Run s04: make signoff on the release commit
 -------------------------------------------
@@ -122,4 +122,5 @@ Run s04: make signoff on the release commit
 ``make signoff`` ran once more in a fresh clone of the release commit
 ``8598517``, in 62 minutes. It ended with SIGNOFF PASS (27 checks passed),
 and every own check passed. Its final DEF is byte-for-byte the DEF of s03,
-and the figures that it wrote to ``runs/signoff.csv`` equal s03's.
+and the figures that it wrote to ``runs/signoff.csv`` equal s03's. The
+DEF's SHA-256 is ``b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce``.

@@ -19,8 +19,16 @@ in func and shift mode at SS and FF, and every own check passed (floorplan,
 PHY pin order, scan shift through every chain, clock and area targets,
 four-state simulation, views read-back). `signoff/pending` is empty. The
 release run (`signoff run --release`) on the release commit `8598517` passed
-as well, and that commit is tagged `v1.0`. A second `make signoff` from a
-clean clone of `8598517` (run s04) passed again and rebuilt the same DEF.
+as well. A second `make signoff` from a clean clone of `8598517` (run s04)
+passed again and rebuilt the same DEF.
+
+## Releases
+
+A release is named by its commit; the repository carries no tags.
+
+| Release | Commit | Signed off by | Change |
+|---|---|---|---|
+| 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`) | first release |
 
 ## Targets and results
 
