@@ -264,16 +264,16 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 # orders
 DOC_TABLES := $(BUILD)/doc_tables
 
-doc-tables: $(BUILD)/gds.done scripts/skew_arrivals.tcl scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
+doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
 	rm -rf $(DOC_TABLES)
 	mkdir -p $(DOC_TABLES)
-	CORNER=SS LIBERTY="$(call corner_liberty,SLOW)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
-	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_SS.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
-	  > $(DOC_TABLES)/skew_SS.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_SS.log; exit 1; }
-	CORNER=FF LIBERTY="$(call corner_liberty,FAST)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) \
-	  PROJECT_DIR=$(CURDIR) OUTPUT=$(DOC_TABLES)/skew_FF.tsv $(call run_layout,scripts/skew_arrivals.tcl) \
-	  > $(DOC_TABLES)/skew_FF.log 2>&1 || { tail -20 $(DOC_TABLES)/skew_FF.log; exit 1; }
-	python3 scripts/skew_table.py --slow $(DOC_TABLES)/skew_SS.tsv --fast $(DOC_TABLES)/skew_FF.tsv --output doc/skew_schedule.rst
+	@for corner in SS FF; do \
+	  $(TARGETS_ENV) ODB=$(FINAL_ODB) MODE=func CORNER=$$corner SPEF=$(FINAL_SPEF) OUTPUT=$(DOC_TABLES)/func_$$corner.tsv \
+	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/func_$$corner.log 2>&1 \
+	    || { tail -20 $(DOC_TABLES)/func_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/skew_table.py --slow $(DOC_TABLES)/func_SS.tsv --fast $(DOC_TABLES)/func_FF.tsv \
+	  --targets signoff/$(DESIGN).targets.toml --output doc/skew_schedule.rst
 	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \

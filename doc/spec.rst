@@ -795,9 +795,14 @@ clocks the register port alone.
      - at most 150 ps
 
 The clock targets hold at SS and at FF, for ``core_clk`` and ``reg_clk`` in
-func mode and for ``scan_clk`` in shift mode. An offset is a group's clock
-arrival less the mean arrival at the unscheduled sinks of ``core_clk`` in
-func mode, at the same corner. The schedule, with a reason for each group and
+func mode and for ``scan_clk`` in shift mode. The achieved offset of a sink
+is its arrival less the mean arrival at the unscheduled sinks of ``core_clk``,
+both in func mode at the same corner. An arrival is the latest rising clock
+edge at the sink's clock pin on the extracted parasitics, with the timer's
+derates removed, so that it is the tree's own delay. Clock-gate pins are
+roots of lane subtrees and count as no sink. A group's achieved offset is the
+range over its sinks. ``make targets`` and the generated skew schedule table
+measure it by the same code. The schedule, with a reason for each group and
 its planned offset at each corner, is kept in ``flow/skew_schedule.tcl``.
 
 .. list-table::

@@ -43,8 +43,9 @@ def read_table(path):
             arrival = None if fields[3] in ("", "NaN", "INF", "-INF") else float(fields[3])
             table["sinks"].append({"pin": fields[1], "clocks": [c for c in fields[2].split(",") if c],
                                    "arrival": arrival, "driver": fields[4], "group": fields[5]})
-        elif kind == "group" and len(fields) == 4:
+        elif kind == "group" and len(fields) == 6:
             table["groups"].append((fields[1], float(fields[2]), int(fields[3])))
+            table.setdefault("group_notes", {})[fields[1]] = {"sinks": fields[4], "reason": fields[5]}
         elif kind == "clock" and len(fields) == 2:
             table["clocks"].append(fields[1])
         elif kind in ("database", "corner", "mode", "core", "parasitics") and len(fields) == 2:
@@ -128,6 +129,21 @@ def check_tree(check, tables, limits, built):
             check.note("latest sink", late)
 
 
+def schedule_offsets(table, reference_clock):
+    """The achieved offset of every scheduled sink: its clock arrival less the mean
+    arrival at the unscheduled sinks of the reference clock. None where a sink has
+    no arrival."""
+    sinks = unscheduled(table, reference_clock)
+    arrivals = [sink["arrival"] for sink in sinks if sink["arrival"] is not None]
+    reference = statistics.fmean(arrivals) if arrivals and len(arrivals) == len(sinks) else None
+    offsets = {}
+    for group, _, _ in table["groups"]:
+        members = [sink for sink in table["sinks"] if sink["group"] == group]
+        offsets[group] = [None if sink["arrival"] is None or reference is None else sink["arrival"] - reference
+                          for sink in members]
+    return reference, len(sinks), offsets
+
+
 def check_schedule(check, tables, limits, built):
     """Each group's offset at each corner, against the plan that the schedule gives for that corner."""
     tolerance = limits["tolerance_ps"]
@@ -148,15 +164,13 @@ def check_schedule(check, tables, limits, built):
             check.figure("targets_offsets", f"skew schedule groups at {corner}", ", ".join(groups), False,
                          ", ".join(names))
         names = names or groups
-        sinks = unscheduled(table, reference_clock)
-        arrivals = [sink["arrival"] for sink in sinks if sink["arrival"] is not None]
-        reference = statistics.fmean(arrivals) if arrivals and len(arrivals) == len(sinks) else None
+        reference, reference_count, achieved = schedule_offsets(table, reference_clock)
         if reference is None:
             check.figure("targets_offsets", f"{reference_clock} mean arrival at {corner}",
-                         f"{len(arrivals)} of {len(sinks)} sinks", False, "every unscheduled sink")
+                         f"no arrival at some of {reference_count} sinks", False, "every unscheduled sink")
         for group, planned, count in table["groups"]:
             label = f"{group} at {corner}"
-            members = [sink for sink in table["sinks"] if sink["group"] == group]
+            members = achieved[group]
             check.figure("targets_offsets", f"{label}: planned offset", f"{planned:+.0f} ps",
                          abs(planned) <= offset_limit, f"within +-{offset_limit} ps")
             check.figure("targets_offsets", f"{label}: sinks", str(count), count > 0 and count == len(members),
@@ -165,8 +179,7 @@ def check_schedule(check, tables, limits, built):
                 check.figure("targets_offsets", f"{label}: achieved offset", "no clock tree", False,
                              f"{planned:+.0f} +- {tolerance} ps")
                 continue
-            offsets = [sink["arrival"] - reference for sink in members
-                       if sink["arrival"] is not None and reference is not None]
+            offsets = [offset for offset in members if offset is not None]
             if not offsets or len(offsets) != len(members):
                 check.figure("targets_offsets", f"{label}: sinks with an arrival",
                              f"{len(offsets)} of {len(members)}", False, "every sink")

@@ -93,7 +93,8 @@ foreach entry $skew_schedule {
   if {![dict exists $entry planned $corner]} {
     utl::error FLW 984 "the skew schedule plans no $corner arrival for the $group"
   }
-  puts $output "group\t$group\t[dict get $entry planned $corner]\t$count"
+  set reason [regsub -all {\s+} [dict get $entry reason] " "]
+  puts $output "group\t$group\t[dict get $entry planned $corner]\t$count\t[join [dict get $entry sinks] " "]\t$reason"
 }
 
 # Register clock pins, and the clock pins of the macros, whose write clocks
