@@ -188,8 +188,8 @@ $(BUILD)/gds.done: $(BUILD)/gds.inputs
 	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
 	touch $@
 
-# hand-off views: GDS, netlist, SPEF, abstract LEF, a timing model a corner
-# and the constraints of each mode
+# hand-off views: GDS, netlist, SPEF, abstract LEF, a timing model for each
+# mode and corner, and the constraints of each mode
 # Each timing model is written in a session of its own, from constraints
 # without driving cells. With both corners loaded the FF model takes the SS
 # clock-to-output, and a driving cell on the clock port adds its delay to
@@ -200,7 +200,15 @@ VIEWS_SDC := $(BUILD)/views.sdc
 FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF := $(ORFS_RESULTS)/6_final.spef
 corner_liberty = $(shell $(ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
-VIEWS_ENV = ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) SIGNOFF_MODE=func LIBRARY_NAME=$(DESIGN)
+
+# The library inside each model is named after its file, so that a top which
+# loads several models can tell them apart. The cell keeps the block's name.
+# $(1): mode, $(2): corner, $(3): the flow's corner name, $(4): abstract LEF to write
+define write_timing_model
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) SIGNOFF_MODE=$(1) LIBERTY="$(call corner_liberty,$(3))" \
+	  LIBRARY_NAME=$(DESIGN)_$(1)_$(2) TIMING_MODEL=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib $(if $(4),LEF=$(4)) \
+	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/$(1)_$(2).log; exit 1; }
+endef
 
 views: $(VIEWS)/views.done
 
@@ -211,10 +219,10 @@ $(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.
 	cp $(BUILD)/final.v $(VIEWS)/$(DESIGN).v
 	cp $(FINAL_SPEF) $(VIEWS)/$(DESIGN).spef
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC) > $(VIEWS_SDC)
-	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,SLOW)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_SS.lib LEF=$(VIEWS)/$(DESIGN).lef \
-	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/SS.log 2>&1 || { tail -20 $(VIEWS)/SS.log; exit 1; }
-	$(VIEWS_ENV) LIBERTY="$(call corner_liberty,FAST)" TIMING_MODEL=$(VIEWS)/$(DESIGN)_FF.lib \
-	  $(call run_layout,flow/write_views.tcl) > $(VIEWS)/FF.log 2>&1 || { tail -20 $(VIEWS)/FF.log; exit 1; }
+	$(call write_timing_model,func,SS,SLOW,$(VIEWS)/$(DESIGN).lef)
+	$(call write_timing_model,func,FF,FAST)
+	$(call write_timing_model,shift,SS,SLOW)
+	$(call write_timing_model,shift,FF,FAST)
 	@for mode in func shift; do \
 	  ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(CURDIR)/$(SDC) SIGNOFF_MODE=$$mode LIBERTY="$(call corner_liberty,SLOW)" \
 	    MODE_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc $(call run_layout,flow/write_mode_sdc.tcl) > $(VIEWS)/sdc_$$mode.log 2>&1 \
@@ -236,11 +244,11 @@ define views_check_corner
 	SIDE=block CORNER=$(1) LIBERTY="$(2)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) \
 	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/block_$(1).tsv \
 	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/block_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$(1).log; exit 1; }
-	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib LEF=$(VIEWS)/$(DESIGN).lef \
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_func_$(1).lib LEF=$(VIEWS)/$(DESIGN).lef \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) \
 	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/model_$(1).tsv \
 	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/model_$(1).log; exit 1; }
-	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_$(1).lib WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v \
+	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_func_$(1).lib WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v \
 	  WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/timer_$(1).tsv \
 	  sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/timer_$(1).log; exit 1; }
 endef

@@ -3,8 +3,8 @@ foreach lib $::env(LIBERTY) {
 }
 read_db $::env(ODB)
 
-# func mode, port budgets from the built tree
-set ::SIGNOFF_MODE func
+# port budgets from the built tree
+set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF)

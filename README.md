@@ -110,7 +110,7 @@ output goes to `build/`.
 | `make image` | the layout pictures in `doc/images/` (needs OpenROAD's `openroad` and Python only) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
-| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models and the SDC of each mode (integration notes, section Views) |
+| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models of each mode and the SDC of each mode (integration notes, section Views) |
 | `make views-check` | the views read back under a wrapper netlist, with the model's port timing compared with the routed block's at SS and FF |
 | `make doc-tables` | the generated tables of the skew schedule, the hold buffers and the PHY pin orders in `doc/` |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off (with `--record`) and the own checks; about 65 minutes on 15 cores |
@@ -120,6 +120,7 @@ The final routed database is
 its SPEF beside it and its DEF, GDS, netlist and SDC as
 `build/kufstein_gbx/final.*`. `make views` writes the hand-off views to
 `build/kufstein_gbx/views/`: `kufstein_gbx.gds`, `kufstein_gbx.lef`,
-`kufstein_gbx_SS.lib`, `kufstein_gbx_FF.lib`, `kufstein_gbx.v`,
+`kufstein_gbx_func_SS.lib`, `kufstein_gbx_func_FF.lib`,
+`kufstein_gbx_shift_SS.lib`, `kufstein_gbx_shift_FF.lib`, `kufstein_gbx.v`,
 `kufstein_gbx.spef`, `kufstein_gbx_func.sdc` and `kufstein_gbx_shift.sdc`.
 None of them is committed.
