@@ -232,25 +232,29 @@ $(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.
 	touch $@
 
 # Read-back of the views as chip integration reads them: the GDS against the
-# abstract's outline, and the LEF and each corner's model in the layout tool
-# and the model alone in the static timer, each under a wrapper netlist,
-# against the routed block's own port timing.
+# abstract's outline, and the LEF and each model in the layout tool and the
+# model alone in the static timer, each under a wrapper netlist, against the
+# routed block's own port timing in the model's mode and corner.
 VIEWS_CHECK := $(BUILD)/views_check
 VIEWS_TOLERANCE_PS := 5
+VIEWS_MODELS := func_SS func_FF shift_SS shift_FF
 WRAPPER_TOP := $(DESIGN)_wrapper
 
-# $(1): corner, $(2): its library list
-define views_check_corner
-	SIDE=block CORNER=$(1) LIBERTY="$(2)" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) SDC_FILE=$(VIEWS_SDC) \
-	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/block_$(1).tsv \
-	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/block_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/block_$(1).log; exit 1; }
-	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_func_$(1).lib LEF=$(VIEWS)/$(DESIGN).lef \
-	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) \
-	  CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/model_$(1).tsv \
-	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/model_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/model_$(1).log; exit 1; }
-	SIDE=model CORNER=$(1) LIBERTY="$(2)" MODEL=$(VIEWS)/$(DESIGN)_func_$(1).lib WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v \
-	  WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1).tcl OUTPUT=$(VIEWS_CHECK)/timer_$(1).tsv \
-	  sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1).log 2>&1 || { tail -20 $(VIEWS_CHECK)/timer_$(1).log; exit 1; }
+# $(1): mode, $(2): corner, $(3): the flow's corner name
+define views_check_timing
+	SIDE=block SIGNOFF_MODE=$(1) CORNER=$(2) LIBERTY="$(call corner_liberty,$(3))" ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) \
+	  SDC_FILE=$(VIEWS_SDC) CONTEXT=$(VIEWS_CHECK)/context_$(1)_$(2).tcl OUTPUT=$(VIEWS_CHECK)/block_$(1)_$(2).tsv \
+	  $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/block_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/block_$(1)_$(2).log; exit 1; }
+	SIDE=model SIGNOFF_MODE=$(1) CORNER=$(2) LIBERTY="$(call corner_liberty,$(3))" MODEL=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib \
+	  LEF=$(VIEWS)/$(DESIGN).lef TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1)_$(2).tcl \
+	  OUTPUT=$(VIEWS_CHECK)/model_$(1)_$(2).tsv $(call run_layout,scripts/views_timing.tcl) > $(VIEWS_CHECK)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/model_$(1)_$(2).log; exit 1; }
+	SIDE=model SIGNOFF_MODE=$(1) CORNER=$(2) LIBERTY="$(call corner_liberty,$(3))" MODEL=$(VIEWS)/$(DESIGN)_$(1)_$(2).lib \
+	  WRAPPER=$(VIEWS_CHECK)/$(WRAPPER_TOP).v WRAPPER_TOP=$(WRAPPER_TOP) CONTEXT=$(VIEWS_CHECK)/context_$(1)_$(2).tcl \
+	  OUTPUT=$(VIEWS_CHECK)/timer_$(1)_$(2).tsv sta -no_init -exit scripts/views_timing.tcl > $(VIEWS_CHECK)/timer_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_CHECK)/timer_$(1)_$(2).log; exit 1; }
 endef
 
 views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.py scripts/views_compare.py scripts/views_gds.py
@@ -260,11 +264,12 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 	  --allow-empty $(shell $(ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')
 	python3 scripts/views_wrapper.py $(VIEWS)/$(DESIGN).v --block $(DESIGN) --top $(WRAPPER_TOP) \
 	  --output $(VIEWS_CHECK)/$(WRAPPER_TOP).v
-	$(call views_check_corner,SS,$(call corner_liberty,SLOW))
-	$(call views_check_corner,FF,$(call corner_liberty,FAST))
-	python3 scripts/views_compare.py --block $(VIEWS_CHECK)/block_SS.tsv $(VIEWS_CHECK)/block_FF.tsv \
-	  --model $(VIEWS_CHECK)/model_SS.tsv $(VIEWS_CHECK)/model_FF.tsv \
-	  --timer $(VIEWS_CHECK)/timer_SS.tsv $(VIEWS_CHECK)/timer_FF.tsv \
+	$(call views_check_timing,func,SS,SLOW)
+	$(call views_check_timing,func,FF,FAST)
+	$(call views_check_timing,shift,SS,SLOW)
+	$(call views_check_timing,shift,FF,FAST)
+	python3 scripts/views_compare.py --block $(VIEWS_MODELS:%=$(VIEWS_CHECK)/block_%.tsv) \
+	  --model $(VIEWS_MODELS:%=$(VIEWS_CHECK)/model_%.tsv) --timer $(VIEWS_MODELS:%=$(VIEWS_CHECK)/timer_%.tsv) \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --output $(VIEWS_CHECK)/port_timing.rst
 
 # generated tables of the documents, from the final routed database: the

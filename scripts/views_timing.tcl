@@ -1,4 +1,5 @@
 set side $::env(SIDE)
+set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
 set physical [expr {[info commands ord::get_db] ne ""}]
 foreach library $::env(LIBERTY) {
@@ -8,7 +9,7 @@ foreach library $::env(LIBERTY) {
 # the block as routed, or its views in a wrapper as chip integration reads them
 if {$side eq "block"} {
   read_db $::env(ODB)
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   read_spef $::env(SPEF)
@@ -25,7 +26,12 @@ if {$side eq "block"} {
 
 set output [open $::env(OUTPUT) w]
 puts $output "side\t$side"
+puts $output "mode\t$mode"
 puts $output "corner\t$corner"
+if {$side eq "model"} {
+  set model_cell [get_lib_cells -of_objects [get_cells u_block]]
+  puts $output "library\t[get_name [get_property $model_cell library]]"
+}
 
 # outline and pins, of the routed die or of the abstract
 if {$physical} {
@@ -72,17 +78,31 @@ if {$side eq "block"} {
 
 # Port timing at the clock pin: every budgeted port gets a delay of 0 on its
 # own clock, with no uncertainty, so that the slack is the block's own
-# requirement or clock-to-output and nothing of the budget. The resets and
-# scan_in, which func mode bounds by set_max_delay, have no budget.
+# requirement or clock-to-output and nothing of the budget. The resets, and
+# scan_in in func mode, are bounded by set_max_delay and have no budget.
 set_clock_uncertainty 0 [all_clocks]
-set groups {
-  receive input core_clk {rx_word[*] rx_valid[*]}
-  request input core_clk {tx_req[*]}
-  transmit output core_clk {tx_word[*]}
-  "register inputs" input reg_clk {reg_req reg_we reg_addr[*] reg_wdata[*]}
-  "register outputs" output reg_clk {reg_ack reg_rdata[*]}
+if {$mode eq "func"} {
+  set groups {
+    receive input core_clk {rx_word[*] rx_valid[*]}
+    request input core_clk {tx_req[*]}
+    transmit output core_clk {tx_word[*]}
+    "register inputs" input reg_clk {reg_req reg_we reg_addr[*] reg_wdata[*]}
+    "register outputs" output reg_clk {reg_ack reg_rdata[*]}
+  }
+} else {
+  set groups {
+    receive input scan_clk {rx_word[*] rx_valid[*]}
+    request input scan_clk {tx_req[*]}
+    transmit output scan_clk {tx_word[*]}
+    "register inputs" input scan_clk {reg_req reg_we reg_addr[*] reg_wdata[*]}
+    "register outputs" output scan_clk {reg_ack reg_rdata[*]}
+    "scan inputs" input scan_clk {scan_in[*]}
+    "scan outputs" output scan_clk {scan_out[*]}
+  }
 }
+set clocks {}
 foreach {group direction clock patterns} $groups {
+  lappend clocks $clock
   set ports [get_ports $patterns]
   if {$direction eq "input"} {
     if {$side eq "block"} {
@@ -96,8 +116,9 @@ foreach {group direction clock patterns} $groups {
     set_output_delay 0 -clock [get_clocks $clock] $ports
   }
 }
-puts $output [format "period\tcore_clk\t%s" [get_property [get_clocks core_clk] period]]
-puts $output [format "period\treg_clk\t%s" [get_property [get_clocks reg_clk] period]]
+foreach clock [lsort -unique $clocks] {
+  puts $output [format "period\t%s\t%s" $clock [get_property [get_clocks $clock] period]]
+}
 foreach {group direction clock patterns} $groups {
   foreach port [get_ports $patterns] {
     puts $output [format "port\t%s\t%s\t%s\t%s\t%s\t%s" $group [get_full_name $port] $direction $clock \
