@@ -212,7 +212,10 @@ endef
 
 views: $(VIEWS)/views.done
 
-$(VIEWS)/views.done: $(BUILD)/gds.done flow/write_views.tcl flow/write_mode_sdc.tcl $(SDC)
+$(BUILD)/views.inputs: $(BUILD)/gds.done FORCE
+	$(call stamp,$(BUILD)/gds.inputs flow/write_views.tcl flow/write_mode_sdc.tcl $(SDC),$(LAYOUT_VERSION))
+
+$(VIEWS)/views.done: $(BUILD)/views.inputs
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
