@@ -399,86 +399,182 @@ Views
 
    * - File
      - Contents
+     - Use at the chip
    * - ``kufstein_gbx.gds``
      - layout, with the SRAM cells left empty (the kit's SRAM view has no
        layout)
+     - the chip's GDS merge
    * - ``kufstein_gbx.lef``
      - abstract, 205.956 × 128.520 um, with the 1,478 signal pins and the M9
        supply pins, and every layer that the block uses blocked over the die
-   * - ``kufstein_gbx_SS.lib``, ``kufstein_gbx_FF.lib``
-     - timing model of func mode, one for each corner
+     - placement and routing of the chip
+   * - ``kufstein_gbx_func_SS.lib``, ``kufstein_gbx_func_FF.lib``
+     - timing model of func mode on ``core_clk`` and ``reg_clk``, one for
+       each corner
+     - timing of the chip in func mode
+   * - ``kufstein_gbx_shift_SS.lib``, ``kufstein_gbx_shift_FF.lib``
+     - timing model of shift mode on ``scan_clk``, with ``scan_in`` and
+       ``scan_out``, one for each corner
+     - timing of the chip in shift mode
    * - ``kufstein_gbx.v``
      - routed netlist, without taps, fillers and decaps
+     - flat timing, with the SPEF and the SDC of the mode
    * - ``kufstein_gbx.spef``
      - parasitics, for both corners
+     - flat timing, with the netlist
    * - ``kufstein_gbx_func.sdc``, ``kufstein_gbx_shift.sdc``
      - the block's constraints in each mode, with the port budgets placed on
        the register whose clock arrival is nearest the mean at SS
+     - flat timing, with the netlist
 
-Each timing model is written in a session with one corner loaded, from the
-constraints without their driving cells, because a driving cell on the clock
-port would add its delay to every arc. The kit's extraction rules hold one
-model, so one SPEF serves both corners. The models hold no shift-mode
-timing, and ``scan_out`` has no arc in them. Shift mode is timed on the
-netlist, the SPEF and the shift-mode SDC.
+Each timing model is written in a session with one mode and one corner
+loaded, from the constraints without their driving cells, because a driving
+cell on the clock port would add its delay to every arc. The library inside
+each model carries the file's name (``kufstein_gbx_shift_FF``, for example),
+while the cell is ``kufstein_gbx`` in all four, so a top that reads several
+models in one session can select them by library. The kit's extraction rules
+hold one model, so one SPEF serves both corners.
+
+Each model is valid only in its own mode, with ``scan_mode`` and ``scan_en``
+both at 0 (func) or both at 1 (shift). Neither pin has an arc in any model,
+so the mode is told by the library name alone. The func models have no arc
+to ``scan_out`` and no clock on ``scan_clk``, and the shift models have no
+clock on ``core_clk`` or ``reg_clk``.
 
 The setup and hold arcs of the models include the block's 5% derates. Their
 delay arcs (clock to output) do not, so the chip's own derate must be applied
 to the model's cell, as it is to any other cell. No port path passes through
 an SRAM.
 
+Read-back
+~~~~~~~~~
+
 ``make views-check`` reads the views back as chip integration does: the GDS
-for its top cell and outline, the LEF and each corner's model under a wrapper
-netlist in the layout tool, and the model alone in a static timer. Every budgeted port is timed with a delay of
-0 on its own clock and no uncertainty, in both readers and in the routed
-block, and the check fails on a difference over 5 ps. The models agree with
-the block within 0.7 ps at both corners (run s03).
+for its top cell and outline, the LEF and each model under a wrapper netlist
+in the layout tool, and each model alone in a static timer. The routed block
+is timed in the model's mode at the model's corner. Every budgeted port is
+timed with a delay of 0 on its own clock and no uncertainty, in both readers
+and in the routed block. The check fails on a difference over 5 ps, on a
+port that is timed on one side only, on a reading that is missing or cannot
+be read, and on two models that carry the same library name.
+
+The figures below come from run v02, which ran ``make views`` and
+``make views-check`` on a copy of the signed-off 1.0 build (the layout of run
+s03), in a separate working tree at commit ``e7b02ba``. Both readers gave the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Library
+     - Ports compared
+     - Largest difference (ps)
+   * - func
+     - SS
+     - ``kufstein_gbx_func_SS``
+     - 1,420
+     - 0.7
+   * - func
+     - FF
+     - ``kufstein_gbx_func_FF``
+     - 1,420
+     - 0.3
+   * - shift
+     - SS
+     - ``kufstein_gbx_shift_SS``
+     - 1,452
+     - 0.8
+   * - shift
+     - FF
+     - ``kufstein_gbx_shift_FF``
+     - 1,452
+     - 0.6
+
+The port timing of the routed block is given below, as the worst over each
+group of ports, with the block's 5% derates and a 10 fF load on each output.
+In func mode the ports are timed on ``core_clk`` (PHY ports) and ``reg_clk``
+(register port), and in shift mode all of them on ``scan_clk``. The func
+figures are the same as in run s03.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Figure at the clock pin
-     - SS (ps)
-     - FF (ps)
+     - func, SS (ps)
+     - func, FF (ps)
+     - shift, SS (ps)
+     - shift, FF (ps)
    * - ``rx_word``, ``rx_valid``
      - setup, before the edge
      - 10.7
      - -25.2
+     - -24.6
+     - -48.2
    * - ``rx_word``, ``rx_valid``
      - hold, after the edge
      - 150.2
      - 99.2
+     - 190.3
+     - 125.2
    * - ``tx_req``
      - setup, before the edge
      - -11.9
      - -32.0
+     - -47.2
+     - -55.0
    * - ``tx_req``
      - hold, after the edge
      - 140.8
      - 97.5
+     - 181.0
+     - 123.5
    * - ``tx_word``
      - clock to output, latest and earliest
      - 474.1, 359.0
      - 254.9, 198.1
+     - 514.2, 394.4
+     - 280.9, 221.1
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - setup and hold
      - 372.3, 21.5
      - 171.9, 21.6
+     - 197.5, 215.1
+     - 82.5, 119.6
    * - ``reg_ack``, ``reg_rdata``
      - clock to output, latest and earliest
      - 372.0, 282.0
      - 183.7, 143.3
+     - 565.7, 454.2
+     - 281.7, 230.7
+   * - ``scan_in``
+     - setup and hold
+     - not compared
+     - not compared
+     - -49.7, 226.9
+     - -46.0, 134.6
+   * - ``scan_out``
+     - clock to output, latest and earliest
+     - no arc
+     - no arc
+     - 627.3, 425.9
+     - 338.8, 237.3
 
-The figures are the worst over each group of ports in the routed block of
-run s03, as ``make views-check`` times them, with the block's 5% derates and
-a 10 fF load on each output. A negative setup figure allows the
-input to change after the clock edge at the pin, because the insertion delay
-is longer than the input path. For ``scan_in``, ``core_rst_n`` and
-``reg_rst_n`` the models give plain setup arcs, where the block bounds these
-ports by ``set_max_delay`` without clock latency and has no hold check on
-them. They were not compared, and the chip must constrain them as
-asynchronous inputs.
+A negative setup figure allows the input to change after the clock edge at
+the pin, because the insertion delay is longer than the input path. The
+shift-mode hold figures are large for the same reason, since ``scan_clk``
+reaches the flops about 306 ps after its pin at SS. An input that the chip
+launches from ``scan_clk`` must therefore not change until 226.9 ps after the
+edge at the block's pin at SS, and 134.6 ps at FF.
+
+Nineteen bits of ``reg_wdata`` (5 to 7, 12 to 15 and 20 to 31) have no timed
+path, in the block or in any model. For ``core_rst_n`` and ``reg_rst_n`` in
+both modes, and for ``scan_in`` in func mode, the models give plain setup
+arcs, where the block bounds these ports by ``set_max_delay`` without clock
+latency and has no hold check on them. They were not compared, and the chip
+must constrain them as asynchronous inputs.
 
 Estimates
 ---------

@@ -27,7 +27,8 @@ clean clone of `8598517` (run s04) passed again and rebuilt the same DEF.
 Figures come from run s03: `make signoff` in a fresh clone of commit
 `7d40029`, which rebuilt the layout from the frozen RTL (`61ea112`) and ran
 the whole sign-off (`runs/s03.rst`, `runs/signoff.csv`) and the own checks.
-The later commits change documents and run records only.
+Later commits leave the RTL, the constraints and the layout stages' scripts
+unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,7 +51,7 @@ The later commits change documents and run records only.
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off |
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off |
 | scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches; shift simulation passes through every chain | `make check`, `make scan-sim` |
-| hand-off views | read back | every port of the SS and FF models within 0.7 ps of the block | `make views-check` |
+| hand-off views | read back | every port of the func and shift models at SS and FF within 0.8 ps of the block (run v02) | `make views-check` |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
@@ -71,8 +72,6 @@ they are:
 * The ECO stage inserts about 1,900 hold buffers to lift hold from about
   11 ps to 15 ps at FF, and the worst setup path is a `tx_req` input that
   still carries hold buffers from the repairs before routing.
-* The timing models hold func mode only. Shift mode is timed on the
-  netlist, the SPEF and the shift-mode SDC.
 * The Murphi models (`make model`) were not run again in this session.
 
 The design review table is `doc/design_review.rst`.
