@@ -36,3 +36,4 @@ d14,2026-12-20,7d40029,final (ECO),23.6,0.0,17.6,,0,,,ECO stage repairs setup be
 s03,2026-12-20,7d40029,make signoff (clean clone),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; see s03.rst
 rel1,2026-12-20,8598517,sign-off --release (s03 layout),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS under the release bars with 28 checks passed; tagged v1.0; see s03.rst
 s04,2026-12-20,8598517,make signoff (clean clone of the release commit),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; final DEF identical to s03; see s03.rst
+v02,2026-12-20,e7b02ba,views and read-back (s03 layout),,,,n/a,,,,func and shift models at SS and FF; 1420 func and 1452 shift ports within 0.8 ps of the block in both readers; three bad inputs failed; see v02.rst
