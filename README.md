@@ -35,7 +35,8 @@ A release is named by its commit; the repository carries no tags.
 Figures come from run s03: `make signoff` in a fresh clone of commit
 `7d40029`, which rebuilt the layout from the frozen RTL (`61ea112`) and ran
 the whole sign-off (`runs/s03.rst`, `runs/signoff.csv`) and the own checks.
-The later commits change documents and run records only.
+Later commits leave the RTL, the constraints and the layout stages' scripts
+unchanged.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,7 +59,7 @@ The later commits change documents and run records only.
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off |
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off |
 | scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches; shift simulation passes through every chain | `make check`, `make scan-sim` |
-| hand-off views | read back | every port of the SS and FF models within 0.7 ps of the block | `make views-check` |
+| hand-off views | read back | every port of the func and shift models at SS and FF within 0.8 ps of the block (run v02) | `make views-check` |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
@@ -79,8 +80,6 @@ they are:
 * The ECO stage inserts about 1,900 hold buffers to lift hold from about
   11 ps to 15 ps at FF, and the worst setup path is a `tx_req` input that
   still carries hold buffers from the repairs before routing.
-* The timing models hold func mode only. Shift mode is timed on the
-  netlist, the SPEF and the shift-mode SDC.
 * The Murphi models (`make model`) were not run again in this session.
 
 The design review table is `doc/design_review.rst`.
@@ -118,7 +117,7 @@ output goes to `build/`.
 | `make image` | the layout pictures in `doc/images/` (needs OpenROAD's `openroad` and Python only) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
-| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models and the SDC of each mode (integration notes, section Views) |
+| `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models of each mode and the SDC of each mode (integration notes, section Views) |
 | `make views-check` | the views read back under a wrapper netlist, with the model's port timing compared with the routed block's at SS and FF |
 | `make doc-tables` | the generated tables of the skew schedule, the hold buffers and the PHY pin orders in `doc/` |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then the whole sign-off (with `--record`) and the own checks; about 65 minutes on 15 cores |
@@ -128,6 +127,7 @@ The final routed database is
 its SPEF beside it and its DEF, GDS, netlist and SDC as
 `build/kufstein_gbx/final.*`. `make views` writes the hand-off views to
 `build/kufstein_gbx/views/`: `kufstein_gbx.gds`, `kufstein_gbx.lef`,
-`kufstein_gbx_SS.lib`, `kufstein_gbx_FF.lib`, `kufstein_gbx.v`,
+`kufstein_gbx_func_SS.lib`, `kufstein_gbx_func_FF.lib`,
+`kufstein_gbx_shift_SS.lib`, `kufstein_gbx_shift_FF.lib`, `kufstein_gbx.v`,
 `kufstein_gbx.spef`, `kufstein_gbx_func.sdc` and `kufstein_gbx_shift.sdc`.
 None of them is committed.
