@@ -329,6 +329,10 @@ Where requests meet
      - the capture is abandoned if the core has not taken it, or completes
        in the core if it has; in both cases the core stays consistent and
        the register side starts idle
+   * - a lane loses lock, or a restart clears ``LANE_LOCK_LOST``, while a
+       read of ``0x114`` is in flight (release 1.1 on)
+     - the read returns the value from before or after the change; the order
+       is free
    * - two lanes of one SRAM deliver in one cycle
      - the lower-numbered lane is written first
    * - several transmit lanes reach a new slot number in one cycle
