@@ -89,16 +89,17 @@ $(BUILD)/place.done: $(BUILD)/place.inputs
 
 # Timing of a stage at SS and FF in both modes, with the tree's latency and
 # the schedule's offsets once the tree is built.
-# $(1): stage, $(2): database, $(3): parasitics, $(4): 1 behind the tree
+# $(1): stage, $(2): database, $(3): parasitics, $(4): 1 behind the tree,
+# $(5): report folder, the build folder if empty
 define stage_timing
 	@for mode in func shift; do for corner in SS FF; do \
 	  ODB=$(2) SDC_FILE=$(CURDIR)/$(SDC) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SIGNOFF_MODE=$$mode TIMING_CORNER=$$corner PARASITICS=$(3) CLOCK_TREE_BUILT=$(4) \
-	  REPORT=$(BUILD)/$(1)_timing_$${mode}_$$corner.rpt \
-	  $(call run_layout,flow/report_timing.tcl) > $(BUILD)/$(1)_timing_$${mode}_$$corner.log 2>&1 \
-	  || { tail -5 $(BUILD)/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
+	  REPORT=$(or $(5),$(BUILD))/$(1)_timing_$${mode}_$$corner.rpt \
+	  $(call run_layout,flow/report_timing.tcl) > $(or $(5),$(BUILD))/$(1)_timing_$${mode}_$$corner.log 2>&1 \
+	  || { tail -5 $(or $(5),$(BUILD))/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@grep -H "^tns\|^worst\|^clock \|^group \|^hold " $(BUILD)/$(1)_timing_*.rpt | sed 's|$(BUILD)/||'
+	@grep -H "^tns\|^worst\|^clock \|^group \|^hold " $(or $(5),$(BUILD))/$(1)_timing_*.rpt | sed 's|$(or $(5),$(BUILD))/||'
 endef
 
 # clock tree: early sinks detached, tree built, early sinks hung on it, then
@@ -337,6 +338,108 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 	$(call run_synthesis,$(@D))
 	@cat $(@D)/results.txt
 
+# The ECO's layout works on a copy of the routed release database in a flow
+# folder of its own. Each step saves its database, so that a change reruns
+# only the steps from it on.
+ECO_WORK := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
+ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+ECO_PATCH := $(ECO_BUILD)/patch.tsv
+
+eco-lane-lock-lost: $(ECO_BUILD)/gds.done
+
+# registers added or changed, and the logic that the release lacks
+eco-patch: $(ECO_PATCH)
+
+$(ECO_BUILD)/patch.inputs: $(ECO_NETLIST) $(BUILD)/gds.done FORCE
+	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(BUILD)/final.v $(BUILD)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY)))
+
+$(ECO_PATCH): $(ECO_BUILD)/patch.inputs
+	python3 scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
+	  --liberty $(ECO_LIBERTY) --name eco --patch $@.new --record $(ECO_BUILD)/patch.log
+	mv $@.new $@
+
+# the patch in the layout: cells, registers, scan and clock, placement, dead
+# gates and the global route of the touched nets
+$(ECO_BUILD)/edit.inputs: $(ECO_PATCH) FORCE
+	$(call stamp,$(ECO_BUILD)/patch.inputs $(ECO_PATCH) flow/eco_patch.tcl flow/skew_schedule.tcl flow/config.mk,$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/edit.done: $(ECO_BUILD)/edit.inputs
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/release.odb
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=1_patch \
+	  ECO_START=$(ECO_RESULTS)/release.odb ECO_PATCH=$(ECO_PATCH) ECO_OUTPUT=$(ECO_RESULTS)/1_patch.odb \
+	  ECO_SCAN_REPORT=$(ECO_BUILD)/scan_chains.rpt ECO_REMOVED=$(ECO_BUILD)/removed_cells.txt \
+	  ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt > $(ECO_BUILD)/patch_layout.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/patch_layout.log; exit 1; }
+	@grep -h "FLW-09[67]" $(ECO_BUILD)/patch_layout.log | grep -v "FLW-0969\|FLW-0973"
+	touch $@
+
+# detailed route of the touched nets, then fill
+$(ECO_BUILD)/route.done: $(ECO_BUILD)/edit.done flow/eco_route.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=2_route \
+	  ECO_INPUT=$(ECO_RESULTS)/1_patch.odb ECO_OUTPUT=$(ECO_RESULTS)/2_route.odb > $(ECO_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/route.log; exit 1; }
+	@grep -h "FLW-09\|DRT-0199\|Number of violations" $(ECO_BUILD)/route.log | tail -6
+	touch $@
+
+# setup, hold, slew and capacitance mended one mode at a time on extracted
+# parasitics, by the release's ECO step and margins
+$(ECO_BUILD)/repair.done: $(ECO_BUILD)/route.done flow/eco.tcl flow/extract.tcl flow/report_timing.tcl
+	cp $(ECO_RESULTS)/2_route.odb $(ECO_RESULTS)/5_route.odb
+	ODB=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout,flow/extract.tcl) > $(ECO_BUILD)/route_extract.log 2>&1 || { tail -5 $(ECO_BUILD)/route_extract.log; exit 1; }
+	$(call stage_timing,route,$(ECO_RESULTS)/5_route.odb,$(ECO_BUILD)/route.spef,1,$(ECO_BUILD))
+	for mode in func shift; do \
+	  ODB=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_BUILD)/repair_$$mode.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call run_layout,flow/extract.tcl) > $(ECO_BUILD)/repair_extract_$$mode.log 2>&1 || exit 1; \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=3_repair_$$mode \
+	    ECO_MODE=$$mode ECO_SPEF=$(ECO_BUILD)/repair_$$mode.spef > $(ECO_BUILD)/repair_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/repair_$$mode.log; exit 1; }; \
+	  grep -h "FLW-099\|RSZ-00[0-9][0-9]\]" $(ECO_BUILD)/repair_$$mode.log; \
+	done
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/3_repair.odb
+	touch $@
+
+# final report, GDS and the hand-off files, through the flow's own final steps
+$(ECO_BUILD)/gds.done: $(ECO_BUILD)/repair.done flow/write_def.tcl
+	rm -f $(ECO_RESULTS)/6_*
+	cp $(ECO_RESULTS)/3_repair.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds > $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+	ODB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_BUILD)/final.def $(call run_layout,flow/write_def.tcl)
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_BUILD)/final.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
+	$(call stage_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,1,$(ECO_BUILD))
+	touch $@
+
+# own checks on the ECO's layout: scan shift through the chains as the patch
+# left them, the targets file and the floorplan and pin order of its DEF
+ECO_CHECKS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_DIR=$(ECO_BUILD)/owncheck
+
+eco-scan-sim: $(ECO_BUILD)/gds.done
+	$(MAKE) --no-print-directory scan-sim $(ECO_CHECKS) STITCH_REPORT=$(ECO_BUILD)/scan_chains.rpt
+
+eco-targets: $(ECO_BUILD)/gds.done
+	$(MAKE) --no-print-directory targets $(ECO_CHECKS)
+
+eco-check: $(ECO_BUILD)/gds.done $(BUILD)/place.done
+	@status=0; \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def \
+	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
+	python3 scripts/pin_order.py check $(ECO_BUILD)/final.def --table doc/pin_order.rst || status=1; \
+	exit $$status
+
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.
 check: $(BUILD)/place.done
@@ -432,4 +535,5 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views views-check doc-tables signoff eco eco-source eco-synth FORCE
+	model-tests bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
+	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check FORCE
