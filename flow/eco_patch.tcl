@@ -551,6 +551,13 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
+set release_file [open $::env(ECO_RELEASE_CELLS) w]
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]]} {
+    puts $release_file [$inst getName]
+  }
+}
+close $release_file
 set touched_file [open $::env(ECO_TOUCHED) w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
