@@ -375,13 +375,17 @@ $(ECO_BUILD)/edit.done: $(ECO_BUILD)/edit.inputs
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=1_patch \
 	  ECO_START=$(ECO_RESULTS)/release.odb ECO_PATCH=$(ECO_PATCH) ECO_OUTPUT=$(ECO_RESULTS)/1_patch.odb \
 	  ECO_SCAN_REPORT=$(ECO_BUILD)/scan_chains.rpt ECO_REMOVED=$(ECO_BUILD)/removed_cells.txt \
-	  ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt > $(ECO_BUILD)/patch_layout.log 2>&1 \
+	  ECO_TOUCHED=$(ECO_BUILD)/touched_nets.txt ECO_RELEASE_CELLS=$(ECO_BUILD)/release_cells.txt \
+	  > $(ECO_BUILD)/patch_layout.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/patch_layout.log; exit 1; }
 	@grep -h "FLW-09[67]" $(ECO_BUILD)/patch_layout.log | grep -v "FLW-0969\|FLW-0973"
 	touch $@
 
 # detailed route of the touched nets, then fill
-$(ECO_BUILD)/route.done: $(ECO_BUILD)/edit.done flow/eco_route.tcl
+$(ECO_BUILD)/route.inputs: $(ECO_BUILD)/edit.done FORCE
+	$(call stamp,$(ECO_BUILD)/edit.inputs flow/eco_route.tcl,$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/route.done: $(ECO_BUILD)/route.inputs
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=2_route \
 	  ECO_INPUT=$(ECO_RESULTS)/1_patch.odb ECO_OUTPUT=$(ECO_RESULTS)/2_route.odb > $(ECO_BUILD)/route.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/route.log; exit 1; }
@@ -389,8 +393,11 @@ $(ECO_BUILD)/route.done: $(ECO_BUILD)/edit.done flow/eco_route.tcl
 	touch $@
 
 # setup, hold, slew and capacitance mended one mode at a time on extracted
-# parasitics, by the release's ECO step and margins
-$(ECO_BUILD)/repair.done: $(ECO_BUILD)/route.done flow/eco.tcl flow/extract.tcl flow/report_timing.tcl
+# parasitics, with the release's ECO margins and its cells held
+$(ECO_BUILD)/repair.inputs: $(ECO_BUILD)/route.done FORCE
+	$(call stamp,$(ECO_BUILD)/route.inputs flow/eco_repair.tcl flow/extract.tcl flow/report_timing.tcl,$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/repair.done: $(ECO_BUILD)/repair.inputs
 	cp $(ECO_RESULTS)/2_route.odb $(ECO_RESULTS)/5_route.odb
 	ODB=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call run_layout,flow/extract.tcl) > $(ECO_BUILD)/route_extract.log 2>&1 || { tail -5 $(ECO_BUILD)/route_extract.log; exit 1; }
@@ -398,8 +405,9 @@ $(ECO_BUILD)/repair.done: $(ECO_BUILD)/route.done flow/eco.tcl flow/extract.tcl 
 	for mode in func shift; do \
 	  ODB=$(ECO_RESULTS)/5_route.odb SPEF=$(ECO_BUILD)/repair_$$mode.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call run_layout,flow/extract.tcl) > $(ECO_BUILD)/repair_extract_$$mode.log 2>&1 || exit 1; \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=3_repair_$$mode \
-	    ECO_MODE=$$mode ECO_SPEF=$(ECO_BUILD)/repair_$$mode.spef > $(ECO_BUILD)/repair_$$mode.log 2>&1 \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=3_repair_$$mode \
+	    ECO_MODE=$$mode ECO_SPEF=$(ECO_BUILD)/repair_$$mode.spef ECO_RELEASE_CELLS=$(ECO_BUILD)/release_cells.txt \
+	    > $(ECO_BUILD)/repair_$$mode.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/repair_$$mode.log; exit 1; }; \
 	  grep -h "FLW-099\|RSZ-00[0-9][0-9]\]" $(ECO_BUILD)/repair_$$mode.log; \
 	done
@@ -407,7 +415,10 @@ $(ECO_BUILD)/repair.done: $(ECO_BUILD)/route.done flow/eco.tcl flow/extract.tcl 
 	touch $@
 
 # final report, GDS and the hand-off files, through the flow's own final steps
-$(ECO_BUILD)/gds.done: $(ECO_BUILD)/repair.done flow/write_def.tcl
+$(ECO_BUILD)/gds.inputs: $(ECO_BUILD)/repair.done FORCE
+	$(call stamp,$(ECO_BUILD)/repair.inputs flow/write_def.tcl,$(LAYOUT_VERSION))
+
+$(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.inputs
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(ECO_RESULTS)/3_repair.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
