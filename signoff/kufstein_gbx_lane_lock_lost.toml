@@ -86,3 +86,15 @@ reason = "status read data, held while the acknowledge is high and taken on the 
 [frozen]
 start = "build/kufstein_gbx/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "u_regs.lane_locked_last*", "u_regs.lane_lock_lost*",
+  "_082950_", "_082953_", "_082956_", "_082967_", "_082971_", "_082975_", "_082979_", "_082981_",
+  "_082985_", "_082989_", "_082993_", "_082995_", "_096811_", "_096812_", "_096813_", "_098013_",
+  "_098016_", "_098017_", "_098018_", "_098020_", "_098021_", "_098022_", "_098023_", "_098024_",
+  "_098025_", "_098027_", "_098029_", "_098030_", "_098031_", "_098032_", "_098034_", "_098035_",
+  "_098036_", "_098037_", "_098040_", "_098041_", "_098044_", "_098045_", "_098048_", "_098049_",
+  "_098051_", "_098053_", "_098055_", "_098057_", "_098058_", "_098059_", "_098060_", "_107903_",
+  "_107904_", "_107905_", "_107906_", "_107907_", "_107908_", "_107909_", "_107910_", "_107911_",
+  "_112534_", "_112535_", "_112536_", "_112537_", "rebuffer4085",
+]
+reason = "The ECO adds the 24 registers u_regs.lane_locked_last and u_regs.lane_lock_lost, whose clock pins join leaf nets of the core clock tree, and removes the 61 gates of the old status read mux that drive nothing once status_data[11:0] take their new logic."
