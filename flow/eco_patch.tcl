@@ -116,92 +116,6 @@ foreach line $patch {
 }
 utl::info FLW 960 "patch: [llength $new_cells] cells of which [llength $new_registers] registers, [llength $reconnected] register inputs reconnected"
 
-# Each new cell starts at the mean of the pins it connects to, found over a
-# few rounds so that chains of new cells settle between their anchors. Only
-# the driver of a net with many loads counts.
-set new_names [lmap inst $new_cells { $inst getName }]
-set positions [dict create]
-foreach inst $new_cells {
-  dict set positions [$inst getName] {}
-}
-for {set round 0} {$round < 30} {incr round} {
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      set others [lsearch -all -inline -not [$net getITerms] $iterm]
-      if {[llength $others] > 8} {
-        set driver [driver_of $net]
-        set others [expr {$driver eq "NULL" || $driver eq $iterm ? {} : [list $driver]}]
-      }
-      foreach other $others {
-        set owner [$other getInst]
-        if {[dict exists $positions [$owner getName]]} {
-          set place [dict get $positions [$owner getName]]
-          if {$place eq {}} {
-            continue
-          }
-        } else {
-          set place [centre $owner]
-        }
-        lappend xs [lindex $place 0]
-        lappend ys [lindex $place 1]
-      }
-    }
-    if {[llength $xs]} {
-      dict set positions [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-    }
-  }
-}
-set core [$block getCoreArea]
-foreach inst $new_cells {
-  set place [dict get $positions [$inst getName]]
-  if {$place eq {}} {
-    utl::error FLW 965 "new cell [$inst getName] connects to nothing placed"
-  }
-  lassign $place x y
-  set master [$inst getMaster]
-  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-# Release cells are locked while the new ones are legalized, so that only
-# new cells move.
-foreach inst [$block getInsts] {
-  if {[dict exists $release [$inst getName]] && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $release [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $release [$inst getName]] 0]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $release [$inst getName]] && [$inst getLocation] ne [lindex [dict get $release [$inst getName]] 1]} {
-    incr moved
-  }
-}
-if {$moved} {
-  utl::error FLW 966 "$moved release cells moved in legalization"
-}
-set displacement 0
-foreach inst $new_cells {
-  lassign [dict get $positions [$inst getName]] x y
-  lassign [centre $inst] cx cy
-  set displacement [expr {max($displacement, abs($cx - $x) + abs($cy - $y))}]
-}
-utl::info FLW 967 [format "new cells legalized, largest move %.2f um" [expr {$displacement / double($dbu)}]]
-
 # clock trees
 # The root of a clock pin is the clock mux that it reaches through buffers
 # and inverters; a lane clock gate on the way marks a gated branch.
@@ -267,6 +181,112 @@ foreach inst [$block getInsts] {
   lappend candidates [list $inst {*}[centre $inst] $net]
 }
 utl::info FLW 968 "[llength $candidates] release flops on the ungated core tree below $core_mux outside the schedule"
+
+# Each new cell starts at the mean of the pins it connects to, found over a
+# few rounds so that chains of new cells settle between their anchors. Only
+# the driver of a net with many loads counts. A new register goes two thirds
+# of the way from there to the nearest flop on the ungated core tree, whose
+# leaf will clock it, because a leaf net stretched far out of its cluster
+# gave the worst clock slew of the design (45.7 ps at TT) and its latest sink.
+proc nearest_candidate {x y} {
+  set best {}
+  foreach candidate $::candidates {
+    set distance [expr {abs([lindex $candidate 1] - $x) + abs([lindex $candidate 2] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance {*}$candidate]
+    }
+  }
+  return $best
+}
+
+set new_names [lmap inst $new_cells { $inst getName }]
+set positions [dict create]
+foreach inst $new_cells {
+  dict set positions [$inst getName] {}
+}
+for {set round 0} {$round < 30} {incr round} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set others [lsearch -all -inline -not [$net getITerms] $iterm]
+      if {[llength $others] > 8} {
+        set driver [driver_of $net]
+        set others [expr {$driver eq "NULL" || $driver eq $iterm ? {} : [list $driver]}]
+      }
+      foreach other $others {
+        set owner [$other getInst]
+        if {[dict exists $positions [$owner getName]]} {
+          set place [dict get $positions [$owner getName]]
+          if {$place eq {}} {
+            continue
+          }
+        } else {
+          set place [centre $owner]
+        }
+        lappend xs [lindex $place 0]
+        lappend ys [lindex $place 1]
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      if {[lsearch -exact $new_registers $inst] >= 0} {
+        lassign [nearest_candidate $x $y] - - flop_x flop_y
+        set x [expr {($x + 2.0 * $flop_x) / 3.0}]
+        set y [expr {($y + 2.0 * $flop_y) / 3.0}]
+      }
+      dict set positions [$inst getName] [list [expr {round($x)}] [expr {round($y)}]]
+    }
+  }
+}
+set core [$block getCoreArea]
+foreach inst $new_cells {
+  set place [dict get $positions [$inst getName]]
+  if {$place eq {}} {
+    utl::error FLW 965 "new cell [$inst getName] connects to nothing placed"
+  }
+  lassign $place x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Release cells are locked while the new ones are legalized, so that only
+# new cells move.
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $release [$inst getName]] 0]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $release [$inst getName]] && [$inst getLocation] ne [lindex [dict get $release [$inst getName]] 1]} {
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 966 "$moved release cells moved in legalization"
+}
+set displacement 0
+foreach inst $new_cells {
+  lassign [dict get $positions [$inst getName]] x y
+  lassign [centre $inst] cx cy
+  set displacement [expr {max($displacement, abs($cx - $x) + abs($cy - $y))}]
+}
+utl::info FLW 967 [format "new cells legalized, largest move %.2f um" [expr {$displacement / double($dbu)}]]
 
 # Each new register takes the leaf net of the nearest such flop, with at most
 # three new loads a leaf, so that no leaf slows by more than a few ps.
