@@ -302,17 +302,28 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers.rst
 	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
 
-# whole sign-off from a clean checkout: layout and views, every sign-off
-# check, then the own checks
-# Every part runs, and any failed part fails the target. The sign-off run
-# writes its figures to runs/signoff.csv.
+# whole sign-off from a clean checkout: the release layout and its views, the
+# ECO's layout on the release database, every sign-off check of both, the own
+# checks of both, and the Murphi models
+# Every part runs, and any failed part fails the target. The sign-off runs
+# write their figures to runs/signoff.csv. The release DEF must be the one of
+# run s03, since the ECO starts from it.
+RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
+SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets
 
 signoff:
-	$(MAKE) gds views
+	$(MAKE) gds views eco-lane-lock-lost
 	@status=0; \
+	echo "== release DEF"; \
+	echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum --check || { echo "== release DEF differs from run s03's"; status=1; }; \
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --record --out build/signoff/$(ECO_NAME) || status=1; \
+	for check in $(SIGNOFF_ECO_CHECKS) model; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
 	done; \
@@ -518,13 +529,18 @@ xcheck-placed: $(PLACED_NETLIST)
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
 # run with the bench since the RTL freeze.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench place check equiv early crossings xcheck
+CI_STEPS := model-tests bench eco-bench place check equiv early crossings xcheck
 
 model-tests:
 	python3 -m pytest -q model
 
 bench:
 	signoff run signoff/$(DESIGN).toml --only $(CI_BENCH_CHECKS) --out build/ci/bench
+
+# the ECO's patches still apply, and its model tests and bench runs pass
+eco-bench: eco-source
+	python3 -m pytest -q $(ECO_SOURCE)/model/test_lock_lost.py
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
 
 test:
 	@passed=0; failed=0; \
@@ -562,5 +578,5 @@ clean:
 FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
-	model-tests bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
+	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check FORCE
