@@ -1037,3 +1037,47 @@ settled these points of this specification:
 
 Each counterexample is kept in ``tests/cases/`` and has a testbench run or a
 model test.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``LANE_LOCK_LOST`` (see Alignment) as a functional ECO on the
+routed release 1.0. The RTL, testbench, model and scripts of release 1.0 stay
+as they are, so that ``make`` still rebuilds its database exactly. The
+changes to the RTL, the testbench and the reference model are patches in
+``eco/lane_lock_lost/``, which make applies to a copy of the sources in the
+ECO's build folder. That copy is synthesized with the release's synthesis
+script, and ``make eco-lane-lock-lost`` brings the difference into a copy of
+the routed release database.
+
+The difference is found by simulation rather than by name, since a new
+synthesis renames every gate. ``scripts/eco_patch.py`` drives the release's
+netlist and the new netlist with equal random values on equal port, register
+and SRAM output names, and compares every register input and output port of
+the two. The registers that are new or whose input function changed get
+their fan-in copied from the new netlist. The copy stops at every net whose
+function the routed release already has, so only logic that the release
+lacks is added. Gates of the release that drive nothing afterwards are
+removed.
+
+In the layout every release cell keeps its place and size. New cells go into
+free sites near the pins that they connect to, with the release's cells
+locked during legalization. The new registers are scan flops of the
+release's type, inserted into the shortest chains next to a flop of the same
+tree, so that the chains stay within one flop of each other and gain no
+lockup latch. Each new register is clocked from the leaf net of the nearest
+ungated ``core_clk`` flop outside the skew schedule, because the registers
+sit in the register block on the ungated core clock, and a leaf that already
+clocks its neighbours adds the least wire and skew. Only nets whose pins
+changed are routed again. Setup, hold, slew and capacitance misses that the
+change causes are mended with the release's margins (20 ps of setup and
+15 ps of hold on the flow's timer) by buffers and the new cells' sizes
+alone.
+
+The ECO has its own sign-off configuration,
+``signoff/kufstein_gbx_lane_lock_lost.toml``, with the same limits file. Its
+frozen table compares the final layout with the release's DEF and keeps the
+ports, pins, pin order, outline, placement and clock tree, except for the new
+registers on the clock tree and the removed gates of the old read mux. Its
+own targets are those of the release, measured on the ECO's database by the
+same scripts. The figures are recorded in ``runs/e02.rst``.
