@@ -36,3 +36,6 @@ d14,2026-12-20,7d40029,final (ECO),23.6,0.0,17.6,,0,,,ECO stage repairs setup be
 s03,2026-12-20,7d40029,make signoff (clean clone),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; see s03.rst
 rel1,2026-12-20,8598517,sign-off --release (s03 layout),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS under the release bars with 28 checks passed; tagged v1.0; see s03.rst
 s04,2026-12-20,8598517,make signoff (clean clone of the release commit),20.1,0.0,17.5,n/a,0,12427.9,77307,SIGNOFF PASS with 27 checks passed; every own check passed; final DEF identical to s03; see s03.rst
+e02a,2026-12-20,1e79079,final (functional ECO),23.6,0.0,17.6,n/a,0,,,lane lock lost ECO with the release's ECO repair; flow figures; frozen placement failed on release gate _082944_ moved by one row after resizing; see e02.rst
+e02b,2026-12-20,f4a8b77,final (functional ECO),20.1,0.0,17.5,n/a,0,12449.8,77493,release cells held in repair; 135 cells in and 61 out with 112 repair buffers; sign-off slack clocks electrical frozen equiv pass; lane_locked_last[7] 45 um from its clock leaf (clock slew 45.7 ps); see e02.rst
+e02,2026-12-20,7b1a738,final (functional ECO),22.3,0.0,17.5,n/a,0,12449.2,77486,new registers pulled toward their clock leaf; sign-off slack clocks electrical frozen equiv pass; clock slew 38.7 ps; scan-sim targets and check pass; see e02.rst
