@@ -310,7 +310,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 # run s03, since the ECO starts from it.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
-SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets
+SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-views-check
 
 signoff:
 	$(MAKE) gds views eco-lane-lock-lost
@@ -459,6 +459,16 @@ $(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.inputs
 	$(call stage_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,1,$(ECO_BUILD))
 	touch $@
 
+# hand-off views of the ECO's layout and their read-back, by the release's
+# rules on the ECO's build folder
+ECO_VIEWS = BUILD=$(ECO_BUILD) ORFS_WORK=$(ECO_WORK) ORFS_RESULTS=$(ECO_RESULTS) -o $(ECO_BUILD)/gds.done
+
+eco-views: $(ECO_BUILD)/gds.done
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+eco-views-check: eco-views
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
 # own checks on the ECO's layout: scan shift through the chains as the patch
 # left them, the targets file and the floorplan and pin order of its DEF
 ECO_CHECKS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_DIR=$(ECO_BUILD)/owncheck
@@ -579,4 +589,4 @@ FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check FORCE
+	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-views eco-views-check FORCE
