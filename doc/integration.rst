@@ -585,3 +585,27 @@ of paths into and out of the SRAMs at either corner, and so the benefit of
 the SRAM clock offset, the SRAM power of 3 mW each, and the static IR drop
 that follows from it. The port timing, the views and the SPEF do not depend
 on the SRAM view.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the core register ``LANE_LOCK_LOST`` at ``0x114`` (see
+:doc:`interface`) by a functional ECO on the routed release 1.0. Ports, pins,
+pin order, outline, power grid and the placement of every release cell are
+unchanged, so the abstract LEF is identical to release 1.0's and a chip
+floorplan needs no change. The software sees one more core register, which
+release 1.0 reads as 0.
+
+``make eco-lane-lock-lost`` writes the ECO's database, DEF, GDS, netlist and
+SPEF to ``build/kufstein_gbx_lane_lock_lost/`` (``final.*``), and ``make
+eco-views`` writes its views, named as those of release 1.0, to
+``build/kufstein_gbx_lane_lock_lost/views/``. Use the views of one release
+only. The release 1.0 database in ``build/kufstein_gbx/`` is left as built.
+
+The ECO adds 24 registers on ``core_clk``, clocked from existing leaves of the
+ungated core tree, and inserts them into the scan chains, which then hold 939
+flops each, one chain aside with 938. A chip test program must use the ECO's
+chain lengths and order (``build/kufstein_gbx_lane_lock_lost/scan_chains.rpt``).
+The port timing of the ECO's models agrees with the routed ECO within 0.8 ps
+(``make eco-views-check``). The figures of the ECO are recorded in
+``runs/e02.rst``.
