@@ -310,7 +310,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 # run s03, since the ECO starts from it.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
-SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-views-check
+SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-xcheck eco-views-check
 
 signoff:
 	$(MAKE) gds views eco-lane-lock-lost
@@ -459,6 +459,11 @@ $(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.inputs
 	$(call stage_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,1,$(ECO_BUILD))
 	touch $@
 
+# four-state simulation of the patched RTL and of the ECO's routed netlist
+eco-xcheck: $(ECO_BUILD)/gds.done
+	$(call run_four_state,$(ECO_BUILD)/xcheck/rtl,$(ECO_RTL) $(XCHECK_FILES),xcheck_tb)
+	$(call run_four_state,$(ECO_BUILD)/xcheck/final,$(ECO_BUILD)/final.v $(XCHECK_FILES),xcheck_tb)
+
 # hand-off views of the ECO's layout and their read-back, by the release's
 # rules on the ECO's build folder
 ECO_VIEWS = BUILD=$(ECO_BUILD) ORFS_WORK=$(ECO_WORK) ORFS_RESULTS=$(ECO_RESULTS) -o $(ECO_BUILD)/gds.done
@@ -589,4 +594,4 @@ FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-views eco-views-check FORCE
+	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check FORCE
