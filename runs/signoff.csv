@@ -15,3 +15,19 @@ kufstein_gbx,setup_slack_ns,0.020056
 kufstein_gbx,synth_cells,65134
 kufstein_gbx,timed_endpoints,62479
 kufstein_gbx,wire_length_um,466257
+kufstein_gbx_lane_lock_lost,bench_cycles,20761
+kufstein_gbx_lane_lock_lost,bench_row_latency_max,3
+kufstein_gbx_lane_lock_lost,bench_throughput_gbps,138.79
+kufstein_gbx_lane_lock_lost,cell_area_um2,12449.2
+kufstein_gbx_lane_lock_lost,core_area_um2,25043.2
+kufstein_gbx_lane_lock_lost,die_area_um2,26469.5
+kufstein_gbx_lane_lock_lost,excepted_endpoints,180
+kufstein_gbx_lane_lock_lost,exceptions,24
+kufstein_gbx_lane_lock_lost,hold_slack_ns,0.017526
+kufstein_gbx_lane_lock_lost,max_delays_ns,10.931
+kufstein_gbx_lane_lock_lost,period_ns,0.931
+kufstein_gbx_lane_lock_lost,power_mw,112.96
+kufstein_gbx_lane_lock_lost,setup_slack_ns,0.022293
+kufstein_gbx_lane_lock_lost,synth_cells,64873
+kufstein_gbx_lane_lock_lost,timed_endpoints,62575
+kufstein_gbx_lane_lock_lost,wire_length_um,471633
