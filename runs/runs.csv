@@ -41,3 +41,4 @@ e02a,2026-12-20,1e79079,final (functional ECO),23.6,0.0,17.6,n/a,0,,,lane lock l
 e02b,2026-12-20,f4a8b77,final (functional ECO),20.1,0.0,17.5,n/a,0,12449.8,77493,release cells held in repair; 135 cells in and 61 out with 112 repair buffers; sign-off slack clocks electrical frozen equiv pass; lane_locked_last[7] 45 um from its clock leaf (clock slew 45.7 ps); see e02.rst
 e02,2026-12-20,7b1a738,final (functional ECO),22.3,0.0,17.5,n/a,0,12449.2,77486,new registers pulled toward their clock leaf; sign-off slack clocks electrical frozen equiv pass; clock slew 38.7 ps; scan-sim targets and check pass; see e02.rst
 s05,2026-12-20,e42fadc,make signoff (release 1.0 and the ECO; clean clone),22.3,0.0,17.5,n/a,0,12449.2,77486,SIGNOFF PASS for release 1.0 (27 checks; DEF equal to s03) and the ECO (28 checks with frozen); every own check and the Murphi models passed; see s05.rst
+rel2,2026-12-20,7d36d74,sign-off --release of release 1.0 and the ECO (s05 layouts),22.3,0.0,17.5,n/a,0,12449.2,77486,SIGNOFF PASS under the release bars: 28 checks for release 1.0 and 29 for the ECO; release 1.1; see s05.rst

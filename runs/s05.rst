@@ -160,3 +160,23 @@ and corner, as release 1.0's do, and its abstract LEF equals release 1.0's.
 Not run here: the testbench on the ECO's routed netlist beyond the sign-off
 ``gatesim`` check, and a DRC over more than the sign-off command's 55 of 273
 windows.
+
+Release run
+-----------
+
+The release commit ``7d36d74`` adds this record, ``runs/signoff.csv`` and the
+README to ``1b2b068``. In the s05 clone, fast-forwarded to it and on the
+layouts of s05, ``signoff run --release`` ran on both configurations, one
+after the other:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kufstein_gbx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 559 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kufstein_gbx_lane_lock_lost: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+They took 42 and 42 minutes. Under the release bars nothing may be open,
+and ``record`` compared each run's figures with the rows that s05 wrote to
+``runs/signoff.csv``. Release 1.1 is the commit ``7d36d74``.

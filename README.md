@@ -21,7 +21,8 @@ and ended with SIGNOFF PASS for both sign-off configurations: 27 checks for
 release 1.0 and 28 for the ECO, whose frozen check holds the release's
 ports, pins, pin order, outline, placement and clock tree. Every own check
 passed on both, and the Murphi models passed. `signoff/pending` is empty.
-The record is `runs/s05.rst`.
+The release run (`signoff run --release` on both configurations) passed on
+the release commit `7d36d74`. The record is `runs/s05.rst`.
 
 ## Releases
 
@@ -30,7 +31,7 @@ A release is named by its commit; the repository carries no tags.
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
 | 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`) | first release |
-| 1.1 | see `runs/s05.rst` | `make signoff` run s05 (clean clone of `e42fadc`), and `signoff run --release` on both configurations (`runs/s05.rst`) | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
+| 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`) | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
 
 ## Targets and results
 
