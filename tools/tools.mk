@@ -13,13 +13,16 @@ SYNTHESIS_THREADS := 6
 LAYOUT_THREADS := 6
 
 # synthesis
-SYNTHESIS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DLL* DFFHQx4_ASAP7_75t_R
+# Release 1.2 frees the fractional-drive cells (SYNTHESIS_FRACTIONAL) and
+# gates register enables with the clock gate that SYNTHESIS_CLOCK_GATE names.
+SYNTHESIS_DONT_USE = $(strip $(if $(SYNTHESIS_FRACTIONAL),,*x1p*_ASAP7* *xp*_ASAP7*) SDF* \
+	$(if $(SYNTHESIS_CLOCK_GATE),,ICG*) DLL* DFFHQx4_ASAP7_75t_R)
 
 # $(1): output folder
 define run_synthesis
-	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1) RTL_FILES="$(RTL)" SDC_FILE=$(SDC) \
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1) RTL_FILES="$(RTL)" SDC_FILE=$(SYNTHESIS_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTHESIS_THREADS) \
-	DONT_USE_CELLS="$(SYNTHESIS_DONT_USE)" \
+	DONT_USE_CELLS="$(SYNTHESIS_DONT_USE)" CLOCK_GATE_CELL="$(SYNTHESIS_CLOCK_GATE)" \
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
@@ -164,6 +167,6 @@ targets: $(BUILD)/place.done
 	done; done
 	python3 scripts/check_targets.py --floorplan $(TARGETS_DIR)/floorplan.tsv \
 	  --layout $(TARGETS_DIR)/func_SS.tsv $(TARGETS_DIR)/func_FF.tsv $(TARGETS_DIR)/shift_SS.tsv $(TARGETS_DIR)/shift_FF.tsv \
-	  --limits signoff/$(DESIGN).targets.toml
+	  --limits $(TARGETS_FILE)
 
 .PHONY: scan-sim targets
