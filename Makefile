@@ -1,11 +1,47 @@
 DESIGN := kufstein_gbx
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD := $(CURDIR)/build/$(DESIGN)
-NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-RTL := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+# layouts
+# Targets build release 1.2 unless RELEASE=1.0 is given. Release 1.0 is the
+# database on which the release 1.1 ECO is made, and its settings stay as
+# they were, so that its DEF does not move.
+RELEASE ?= 1.2
+RTL_1_0 := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+BUILD_1_0 := $(CURDIR)/build/$(DESIGN)
+SOURCE_1_1 := build/$(DESIGN)_lane_lock_lost/source
+
+ifeq ($(RELEASE),1.0)
+BUILD_NAME := $(DESIGN)
+RTL := $(RTL_1_0)
 SDC := constraints/$(DESIGN).sdc
+FLOW_CONFIG := flow/config.mk
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+TARGETS_FILE := signoff/$(DESIGN).targets.toml
+SYNTHESIS_CLOCK_GATE :=
+SYNTHESIS_FRACTIONAL :=
+EXTRACTION := layout
+RTL_SOURCE_DONE :=
+else ifeq ($(RELEASE),1.2)
+BUILD_NAME := $(DESIGN)_1_2
+RTL := $(addprefix $(SOURCE_1_1)/,$(RTL_1_0))
+SDC := build/$(BUILD_NAME)/$(DESIGN).sdc
+SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
+FLOW_CONFIG := flow/config_1_2.mk
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
+TARGETS_FILE := signoff/$(DESIGN)_1_2.targets.toml
+SYNTHESIS_CLOCK_GATE := ICGx1_ASAP7_75t_R
+SYNTHESIS_FRACTIONAL := 1
+EXTRACTION := signoff
+RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_1_1)/source.done
+else
+$(error RELEASE must be 1.0 or 1.2)
+endif
+
+BUILD := $(CURDIR)/build/$(BUILD_NAME)
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+SYNTHESIS_SDC := constraints/$(DESIGN).sdc
+FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SIGNOFF_MODE ?= func
 
 ORFS_WORK := $(BUILD)/orfs
@@ -15,7 +51,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 include tools/tools.mk
 include model/model.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 
 LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
@@ -24,9 +60,10 @@ LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*
 outline: $(NETLIST)
 	python3 scripts/outline.py $(NETLIST) --liberty $(LIBERTY_SLOW) \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --utilization 0.54 --aspect 1.6
-FLOORPLAN_SCRIPTS := flow/config.mk flow/layer_rc.tcl flow/post_floorplan.tcl \
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
+GRT_SCRIPTS := $(if $(filter 1.2,$(RELEASE)),flow/post_global_route.tcl)
 CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 all: place
@@ -45,8 +82,14 @@ endef
 # synthesis
 synth: $(NETLIST)
 
-$(BUILD)/synth.inputs: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl,$(RTL) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
+$(BUILD)/synth.inputs: $(RTL_SOURCE_DONE) FORCE
+	$(call stamp,$(RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(RTL) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS)$(if $(SYNTHESIS_CLOCK_GATE), clock gate $(SYNTHESIS_CLOCK_GATE)))
+
+ifdef SDC_SOURCES
+$(SDC): $(SDC_SOURCES)
+	@mkdir -p $(@D)
+	cat $^ > $@
+endif
 
 $(NETLIST): $(BUILD)/synth.inputs
 	@mkdir -p $(@D)
@@ -56,7 +99,7 @@ $(NETLIST): $(BUILD)/synth.inputs
 # floorplan: outline, pins, macros, scan flops and power grid
 floorplan: $(BUILD)/floorplan.done
 
-$(BUILD)/floorplan.inputs: $(NETLIST) FORCE
+$(BUILD)/floorplan.inputs: $(NETLIST) $(SDC) FORCE
 	$(call stamp,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_VERSION) $(SIGNOFF_MODE))
 
 $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
@@ -74,7 +117,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs
 place: $(BUILD)/place.done
 
 $(BUILD)/place.inputs: $(BUILD)/floorplan.done FORCE
-	$(call stamp,$(BUILD)/floorplan.inputs $(PLACE_SCRIPTS) flow/config.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/floorplan.inputs $(PLACE_SCRIPTS) $(FLOW_CONFIGS),$(LAYOUT_VERSION))
 
 $(BUILD)/place.done: $(BUILD)/place.inputs
 	rm -f $(ORFS_RESULTS)/3_*
@@ -107,7 +150,7 @@ endef
 cts: $(BUILD)/cts.done
 
 $(BUILD)/cts.inputs: $(BUILD)/place.done FORCE
-	$(call stamp,$(BUILD)/place.inputs $(CTS_SCRIPTS) flow/config.mk $(SDC),$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/place.inputs $(CTS_SCRIPTS) $(FLOW_CONFIGS) $(SDC),$(LAYOUT_VERSION))
 
 $(BUILD)/cts.done: $(BUILD)/cts.inputs
 	rm -f $(ORFS_RESULTS)/4_*
@@ -121,7 +164,7 @@ $(BUILD)/cts.done: $(BUILD)/cts.inputs
 grt: $(BUILD)/grt.done
 
 $(BUILD)/grt.inputs: $(BUILD)/cts.done FORCE
-	$(call stamp,$(BUILD)/cts.inputs flow/config.mk flow/shift_hold.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/cts.inputs $(FLOW_CONFIGS) flow/shift_hold.tcl $(GRT_SCRIPTS),$(LAYOUT_VERSION))
 
 $(BUILD)/grt.done: $(BUILD)/grt.inputs
 	rm -f $(ORFS_RESULTS)/5_*
@@ -135,7 +178,7 @@ $(BUILD)/grt.done: $(BUILD)/grt.inputs
 route: $(BUILD)/route.done
 
 $(BUILD)/route.inputs: $(BUILD)/grt.done FORCE
-	$(call stamp,$(BUILD)/grt.inputs flow/macro_eco.tcl flow/config.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/grt.inputs flow/macro_eco.tcl $(FLOW_CONFIGS),$(LAYOUT_VERSION))
 
 $(BUILD)/route.done: $(BUILD)/route.inputs
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.*
@@ -147,29 +190,44 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_before_eco.odb
 	touch $@
 
+# Extraction of a routed database. Release 1.2 extracts as sign-off does, with
+# OpenROAD's extractor on the DEF and the cut resistances, since the layout
+# tool's own extraction read hold up to 2.9 ps better than sign-off at its
+# worst endpoints (run c02).
+# $(1): database, $(2): SPEF, $(3): log
+ifeq ($(EXTRACTION),signoff)
+define run_extraction
+ODB=$(1) DEF=$(2).def $(call run_layout,flow/write_def.tcl) > $(3) 2>&1 && \
+	  DEF=$(2).def SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/extract_rcx.tcl >> $(3) 2>&1
+endef
+else
+define run_extraction
+ODB=$(1) SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/extract.tcl) > $(3) 2>&1
+endef
+endif
+
 # ECO on the routed database: nets left with router violations routed again,
 # then hold, slew and capacitance misses mended one mode at a time, each on
 # parasitics extracted after the last change
 eco: $(BUILD)/eco.done
 
 $(BUILD)/eco.inputs: $(BUILD)/route.done FORCE
-	$(call stamp,$(BUILD)/route.inputs flow/eco_markers.tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/route.inputs flow/eco_markers.tcl flow/eco.tcl flow/extract.tcl flow/report_timing.tcl \
+	  $(if $(filter signoff,$(EXTRACTION)),flow/extract_rcx.tcl),$(LAYOUT_VERSION))
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	cp $(ORFS_RESULTS)/5_route_before_eco.odb $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=5_4_eco_markers \
 	  ECO_MARKERS=$(BUILD)/route_macro_drc.rpt
-	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/route.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call run_layout,flow/extract.tcl) > $(BUILD)/route_extract.log 2>&1 || { tail -5 $(BUILD)/route_extract.log; exit 1; }
+	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,$(BUILD)/route_extract.log) \
+	  || { tail -5 $(BUILD)/route_extract.log; exit 1; }
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	for mode in func shift; do \
-	  ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/eco_$$mode.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call run_layout,flow/extract.tcl) > $(BUILD)/eco_extract_$$mode.log 2>&1 || exit 1; \
+	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$mode.spef,$(BUILD)/eco_extract_$$mode.log) || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
 	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$mode.spef || exit 1; \
 	done
-	ODB=$(ORFS_RESULTS)/5_route.odb SPEF=$(BUILD)/eco.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call run_layout,flow/extract.tcl) > $(BUILD)/eco_extract.log 2>&1
+	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,$(BUILD)/eco_extract.log)
 	$(call stage_timing,eco,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,1)
 	touch $@
 
@@ -186,6 +244,10 @@ $(BUILD)/gds.done: $(BUILD)/gds.inputs
 	ODB=$(ORFS_RESULTS)/6_final.odb DEF=$(BUILD)/final.def $(call run_layout,flow/write_def.tcl)
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final.sdc
+ifeq ($(EXTRACTION),signoff)
+	$(call run_extraction,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,$(BUILD)/final_extract.log) \
+	  || { tail -5 $(BUILD)/final_extract.log; exit 1; }
+endif
 	$(call stage_timing,final,$(ORFS_RESULTS)/6_final.odb,$(ORFS_RESULTS)/6_final.spef,1)
 	touch $@
 
@@ -290,12 +352,12 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    || { tail -20 $(DOC_TABLES)/func_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/skew_table.py --slow $(DOC_TABLES)/func_SS.tsv --fast $(DOC_TABLES)/func_FF.tsv \
-	  --targets signoff/$(DESIGN).targets.toml --output doc/skew_schedule.rst
+	  --targets $(TARGETS_FILE) --output doc/skew_schedule.rst
 	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
-	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets signoff/$(DESIGN).targets.toml \
+	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
 	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv \
@@ -333,13 +395,23 @@ signoff:
 # The committed rtl/, tb/ and model/ stay the 1.0 design. The ECO's patches
 # are applied to a copy in its own build folder, which is synthesized with the
 # same script.
+# The ECO starts from the release 1.0 layout, which a run with RELEASE=1.0
+# builds.
+NETLIST_1_0 := $(BUILD_1_0)/synth/$(DESIGN).v
+RESULTS_1_0 := $(BUILD_1_0)/orfs/results/asap7/$(DESIGN)/base
+
+ifneq ($(RELEASE),1.0)
+$(BUILD_1_0)/gds.done $(BUILD_1_0)/place.done: FORCE
+	$(MAKE) --no-print-directory $(if $(findstring gds,$(@F)),gds,place) RELEASE=1.0
+endif
+
 ECO_NAME := lane_lock_lost
 ECO_DIR := eco/$(ECO_NAME)
 ECO_BUILD := $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_1_0))
 
 eco-source: $(ECO_SOURCE)/source.done
 
@@ -357,9 +429,11 @@ $(ECO_SOURCE)/source.done: $(ECO_BUILD)/source.inputs
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_BUILD)/synth.inputs: $(ECO_SOURCE)/source.done FORCE
-	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl,$(notdir $(ECO_RTL)) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
+	$(call stamp,$(ECO_RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(notdir $(ECO_RTL)) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
 
 $(ECO_NETLIST): RTL := $(ECO_RTL)
+$(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_CLOCK_GATE :=
+$(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_FRACTIONAL :=
 $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(@D))
@@ -371,21 +445,24 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 ECO_WORK := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
+	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD_1_0) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 ECO_PATCH := $(ECO_BUILD)/patch.tsv
+
+# the ECO is timed with release 1.0's constraints
+$(ECO_BUILD)/repair.done $(ECO_BUILD)/gds.done: SDC := constraints/$(DESIGN).sdc
 
 eco-lane-lock-lost: $(ECO_BUILD)/gds.done
 
 # registers added or changed, and the logic that the release lacks
 eco-patch: $(ECO_PATCH)
 
-$(ECO_BUILD)/patch.inputs: $(ECO_NETLIST) $(BUILD)/gds.done FORCE
-	$(call stamp,$(NETLIST) $(ECO_NETLIST) $(BUILD)/final.v $(BUILD)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY)))
+$(ECO_BUILD)/patch.inputs: $(ECO_NETLIST) $(BUILD_1_0)/gds.done FORCE
+	$(call stamp,$(NETLIST_1_0) $(ECO_NETLIST) $(BUILD_1_0)/final.v $(BUILD_1_0)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY)))
 
 $(ECO_PATCH): $(ECO_BUILD)/patch.inputs
-	python3 scripts/eco_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout $(BUILD)/final.v \
+	python3 scripts/eco_patch.py --old $(NETLIST_1_0) --new $(ECO_NETLIST) --layout $(BUILD_1_0)/final.v \
 	  --liberty $(ECO_LIBERTY) --name eco --patch $@.new --record $(ECO_BUILD)/patch.log
 	mv $@.new $@
 
@@ -397,8 +474,8 @@ $(ECO_BUILD)/edit.inputs: $(ECO_PATCH) FORCE
 $(ECO_BUILD)/edit.done: $(ECO_BUILD)/edit.inputs
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS)
-	cp $(ORFS_RESULTS)/6_final.odb $(ECO_RESULTS)/release.odb
-	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS_1_0)/6_final.odb $(ECO_RESULTS)/release.odb
+	cp $(RESULTS_1_0)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=1_patch \
 	  ECO_START=$(ECO_RESULTS)/release.odb ECO_PATCH=$(ECO_PATCH) ECO_OUTPUT=$(ECO_RESULTS)/1_patch.odb \
 	  ECO_SCAN_REPORT=$(ECO_BUILD)/scan_chains.rpt ECO_REMOVED=$(ECO_BUILD)/removed_cells.txt \
@@ -466,7 +543,7 @@ eco-xcheck: $(ECO_BUILD)/gds.done
 
 # hand-off views of the ECO's layout and their read-back, by the release's
 # rules on the ECO's build folder
-ECO_VIEWS = BUILD=$(ECO_BUILD) ORFS_WORK=$(ECO_WORK) ORFS_RESULTS=$(ECO_RESULTS) -o $(ECO_BUILD)/gds.done
+ECO_VIEWS = RELEASE=1.0 BUILD=$(ECO_BUILD) ORFS_WORK=$(ECO_WORK) ORFS_RESULTS=$(ECO_RESULTS) -o $(ECO_BUILD)/gds.done
 
 eco-views: $(ECO_BUILD)/gds.done
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
@@ -476,7 +553,7 @@ eco-views-check: eco-views
 
 # own checks on the ECO's layout: scan shift through the chains as the patch
 # left them, the targets file and the floorplan and pin order of its DEF
-ECO_CHECKS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_DIR=$(ECO_BUILD)/owncheck
+ECO_CHECKS = RELEASE=1.0 CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECK_DIR=$(ECO_BUILD)/owncheck
 
 eco-scan-sim: $(ECO_BUILD)/gds.done
 	$(MAKE) --no-print-directory scan-sim $(ECO_CHECKS) STITCH_REPORT=$(ECO_BUILD)/scan_chains.rpt
@@ -484,9 +561,9 @@ eco-scan-sim: $(ECO_BUILD)/gds.done
 eco-targets: $(ECO_BUILD)/gds.done
 	$(MAKE) --no-print-directory targets $(ECO_CHECKS)
 
-eco-check: $(ECO_BUILD)/gds.done $(BUILD)/place.done
+eco-check: $(ECO_BUILD)/gds.done $(BUILD_1_0)/place.done
 	@status=0; \
-	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(ECO_BUILD)/final.def \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_1_0)/floorplan.def --placed $(ECO_BUILD)/final.def \
 	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
@@ -498,18 +575,18 @@ eco-check: $(ECO_BUILD)/gds.done $(BUILD)/place.done
 check: $(BUILD)/place.done
 	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
-	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
+	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets $(TARGETS_FILE) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
 	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table doc/pin_order.rst || status=1; \
 	exit $$status
 
 early: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
 
 # crossings and netlist structure, on the placed design until a final one exists
 crossings: $(BUILD)/place.done
-	signoff run signoff/$(DESIGN).toml --only crossings,structure -D layout=$(BUILD)/placed.def --out build/ci/crossings
+	signoff run $(SIGNOFF_CONFIG) --only crossings,structure -D layout=$(BUILD)/placed.def --out build/ci/crossings
 
 # netlists of the placed design, one as placed and one without the scan outputs
 NETLIST_DIR := $(BUILD)/netlist

@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 set trunk_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) end-2]]
 set port_buffer {}
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+  if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
     set port_buffer [$iterm getInst]
   }
 }
