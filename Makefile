@@ -504,6 +504,64 @@ check: $(BUILD)/place.done
 	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table doc/pin_order.rst || status=1; \
 	exit $$status
 
+# scan enable held at 0 in func mode, on which the hold exception at the scan
+# inputs rests, and the hold checks that the exception takes away
+SCAN_ENABLE_DIR := $(CHECK_DIR)/scan_enable
+SCAN_EXCEPTION_SDC := constraints/$(DESIGN)_scan.sdc
+SCAN_SDC_FILES ?= $(SDC) $(SCAN_EXCEPTION_SDC)
+SCAN_CORNER ?= FF
+SCAN_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(SCAN_CORNER)
+
+scan-enable-check: scripts/scan_enable_case.tcl scripts/scan_hold_endpoints.tcl $(SCAN_SDC_FILES)
+	@test -f "$(CHECK_ODB)" || { echo "scan-enable-check: no layout database in $(ORFS_RESULTS)"; exit 1; }
+	@rm -rf $(SCAN_ENABLE_DIR) && mkdir -p $(SCAN_ENABLE_DIR)
+	@echo "scan-enable-check: $(CHECK_ODB) $(CHECK_SPEF)"
+	@ODB=$(CHECK_ODB) SDC_FILES="$(SCAN_SDC_FILES)" $(SCAN_ENABLE_ENV) \
+	  $(call run_layout,scripts/scan_enable_case.tcl) > $(SCAN_ENABLE_DIR)/case.log 2>&1; status=$$?; \
+	  sed -n '/^scan flops:/,$$p' $(SCAN_ENABLE_DIR)/case.log; exit $$status
+	@ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) SDC_FILES="$(filter-out $(SCAN_EXCEPTION_SDC),$(SCAN_SDC_FILES))" \
+	  EXCEPTION_SDC=$(SCAN_EXCEPTION_SDC) $(SCAN_ENABLE_ENV) \
+	  $(call run_layout,scripts/scan_hold_endpoints.tcl) > $(SCAN_ENABLE_DIR)/endpoints.log 2>&1; status=$$?; \
+	  sed -n '/-checked endpoints:/,$$p' $(SCAN_ENABLE_DIR)/endpoints.log; exit $$status
+
+# The same check on bad inputs must fail: constraints without the func-mode
+# case analysis on scan_en, copies of the database with one scan flop's SE on
+# a tie-low cell or on its own D net, and an empty database file.
+SCAN_ENABLE_BAD_DIR := $(SCAN_ENABLE_DIR)_bad
+SCAN_ENABLE_BAD := without_case tie functional empty
+
+scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_database.tcl $(SCAN_SDC_FILES)
+	@test -f "$(CHECK_ODB)" || { echo "scan-enable-check-bad: no layout database in $(ORFS_RESULTS)"; exit 1; }
+	@rm -rf $(SCAN_ENABLE_BAD_DIR) && mkdir -p $(SCAN_ENABLE_BAD_DIR)
+	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(SDC) > $(SCAN_ENABLE_BAD_DIR)/without_case.sdc
+	@test $$(( $$(wc -l < $(SDC)) - $$(wc -l < $(SCAN_ENABLE_BAD_DIR)/without_case.sdc) )) -eq 1 \
+	  || { echo "scan-enable-check-bad: the case analysis on scan_en is not one line of $(SDC)"; exit 1; }
+	@for net in tie functional; do \
+	  ODB=$(CHECK_ODB) SE_NET=$$net OUTPUT=$(SCAN_ENABLE_BAD_DIR)/$$net.odb \
+	    $(call run_layout,tests/scan_enable_bad_database.tcl) > $(SCAN_ENABLE_BAD_DIR)/$$net.edit.log 2>&1 \
+	    || { tail -5 $(SCAN_ENABLE_BAD_DIR)/$$net.edit.log; exit 1; }; \
+	  grep 'SE moved' $(SCAN_ENABLE_BAD_DIR)/$$net.edit.log; \
+	done
+	@: > $(SCAN_ENABLE_BAD_DIR)/empty.odb
+	@caught=0; \
+	for bad in $(SCAN_ENABLE_BAD); do \
+	  if [ $$bad = without_case ]; then \
+	    odb=$(CHECK_ODB); sdc="$(SCAN_ENABLE_BAD_DIR)/without_case.sdc $(filter-out $(SDC),$(SCAN_SDC_FILES))"; \
+	  else \
+	    odb=$(SCAN_ENABLE_BAD_DIR)/$$bad.odb; sdc="$(SCAN_SDC_FILES)"; \
+	  fi; \
+	  ODB=$$odb SDC_FILES="$$sdc" $(SCAN_ENABLE_ENV) \
+	    $(call run_layout,scripts/scan_enable_case.tcl) > $(SCAN_ENABLE_BAD_DIR)/$$bad.log 2>&1; status=$$?; \
+	  echo "== $$bad: exit $$status"; \
+	  grep -E '^(SE pins at 0|SI pins|failures|  [^ ]+: )' $(SCAN_ENABLE_BAD_DIR)/$$bad.log | head -7; \
+	  tail -1 $(SCAN_ENABLE_BAD_DIR)/$$bad.log; \
+	  if [ $$status -ne 0 ] && grep -qx 'SCAN ENABLE CASE FAIL' $(SCAN_ENABLE_BAD_DIR)/$$bad.log; then \
+	    caught=$$((caught + 1)); \
+	  fi; \
+	done; \
+	echo "$$caught of $(words $(SCAN_ENABLE_BAD)) bad inputs failed the check"; \
+	test $$caught -eq $(words $(SCAN_ENABLE_BAD))
+
 early: $(BUILD)/place.done
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/ci/early
 
@@ -594,4 +652,5 @@ FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check FORCE
+	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
+	scan-enable-check scan-enable-check-bad FORCE
