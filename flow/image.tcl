@@ -9,12 +9,41 @@ read_def $::env(DEF)
 # routed picture also shows the clock nets' wires.
 set options {}
 set clock_wires [expr {[info exists ::env(IMAGE_CLOCK)] && $::env(IMAGE_CLOCK)}]
+set marked [expr {[info exists ::env(IMAGE_HIGHLIGHT)] && $::env(IMAGE_HIGHLIGHT) ne ""}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  set shown [expr {$clock_wires && $layer in {M4 M5 M6 M7}}]
+  set shown [expr {($clock_wires && $layer in {M4 M5 M6 M7}) || ($marked && $layer eq "M9")}]
   lappend options -display_option [list Layers/$layer $shown]
 }
 if {$clock_wires} {
   foreach kind {Signal Power Ground Reset Scan} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
+
+# Cells named in IMAGE_HIGHLIGHT are marked by a square on M9, which is far
+# larger than the cell, because a cell is about one pixel wide at 800 pixels
+# and the highlight commands need the interactive window. The squares are
+# obstructions of the picture's own copy of the design.
+if {$marked} {
+  set block [ord::get_db_block]
+  set marker_layer [[[ord::get_db] getTech] findLayer M9]
+  set half [expr {2 * [$block getDbUnitsPerMicron]}]
+  set stream [open $::env(IMAGE_HIGHLIGHT)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 988 "cell $name of $::env(IMAGE_HIGHLIGHT) is not in $::env(DEF)"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbObstruction_create $block $marker_layer [expr {$x - $half}] [expr {$y - $half}] \
+      [expr {$x + $half}] [expr {$y + $half}]
+  }
+  puts "[llength $names] cells marked"
+  foreach kind {Power Ground} {
     lappend options -display_option [list Nets/$kind false]
   }
 }
