@@ -585,7 +585,7 @@ check: $(BUILD)/place.done
 # inputs rests, and the hold checks that the exception takes away
 SCAN_ENABLE_DIR := $(CHECK_DIR)/scan_enable
 SCAN_EXCEPTION_SDC := constraints/$(DESIGN)_scan.sdc
-SCAN_SDC_FILES ?= $(SDC) $(SCAN_EXCEPTION_SDC)
+SCAN_SDC_FILES ?= $(SYNTHESIS_SDC) $(SCAN_EXCEPTION_SDC)
 SCAN_CORNER ?= FF
 SCAN_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(SCAN_CORNER)
 
@@ -610,9 +610,9 @@ SCAN_ENABLE_BAD := without_case tie functional empty
 scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_database.tcl $(SCAN_SDC_FILES)
 	@test -f "$(CHECK_ODB)" || { echo "scan-enable-check-bad: no layout database in $(ORFS_RESULTS)"; exit 1; }
 	@rm -rf $(SCAN_ENABLE_BAD_DIR) && mkdir -p $(SCAN_ENABLE_BAD_DIR)
-	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(SDC) > $(SCAN_ENABLE_BAD_DIR)/without_case.sdc
-	@test $$(( $$(wc -l < $(SDC)) - $$(wc -l < $(SCAN_ENABLE_BAD_DIR)/without_case.sdc) )) -eq 1 \
-	  || { echo "scan-enable-check-bad: the case analysis on scan_en is not one line of $(SDC)"; exit 1; }
+	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(SYNTHESIS_SDC) > $(SCAN_ENABLE_BAD_DIR)/without_case.sdc
+	@test $$(( $$(wc -l < $(SYNTHESIS_SDC)) - $$(wc -l < $(SCAN_ENABLE_BAD_DIR)/without_case.sdc) )) -eq 1 \
+	  || { echo "scan-enable-check-bad: the case analysis on scan_en is not one line of $(SYNTHESIS_SDC)"; exit 1; }
 	@for net in tie functional; do \
 	  ODB=$(CHECK_ODB) SE_NET=$$net OUTPUT=$(SCAN_ENABLE_BAD_DIR)/$$net.odb \
 	    $(call run_layout,tests/scan_enable_bad_database.tcl) > $(SCAN_ENABLE_BAD_DIR)/$$net.edit.log 2>&1 \
@@ -623,7 +623,7 @@ scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_databa
 	@caught=0; \
 	for bad in $(SCAN_ENABLE_BAD); do \
 	  if [ $$bad = without_case ]; then \
-	    odb=$(CHECK_ODB); sdc="$(SCAN_ENABLE_BAD_DIR)/without_case.sdc $(filter-out $(SDC),$(SCAN_SDC_FILES))"; \
+	    odb=$(CHECK_ODB); sdc="$(SCAN_ENABLE_BAD_DIR)/without_case.sdc $(filter-out $(SYNTHESIS_SDC),$(SCAN_SDC_FILES))"; \
 	  else \
 	    odb=$(SCAN_ENABLE_BAD_DIR)/$$bad.odb; sdc="$(SCAN_SDC_FILES)"; \
 	  fi; \
