@@ -105,9 +105,13 @@ cost the path into ``u_deskew.align_error`` 50 ps of setup.
    [INFO RSZ-0032] Inserted 100 hold buffers.
    [INFO FLW-0991] shift mode before the repair: setup 4448.2 ps, hold 17.6 ps, 0 slew and 0 capacitance misses
 
-The hold buffers sit on the scan hops into and out of the new registers,
-which func mode times because the flow's constraints leave ``scan_en``
-free. Hold-buffer area rose from 558.0 um2 (4.49%) to 565.4 um2 (4.54%)
+The hold buffers sit on the scan hops into and out of the new registers.
+The constraints hold ``scan_en`` at 0 in func mode, which turns off the two
+SI checks of the scan flop's view that need SE high, but the view also has an
+SI hold check without a condition, and that check stays in force. The flow
+and sign-off both time it against ``core_clk``, so func mode asks hold of
+every scan hop (run c02 shows one such path). This paragraph first gave a
+free ``scan_en`` as the cause, which was wrong. Hold-buffer area rose from 558.0 um2 (4.49%) to 565.4 um2 (4.54%)
 against the 8% target.
 
 Slack, flow timer (ps)
