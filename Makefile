@@ -587,6 +587,61 @@ doc/images/routed.png: $(BUILD)/gds.done flow/image.tcl scripts/png_palette.py
 
 image: doc/images/placed.png doc/images/routed.png
 
+# census of a routed release: cell area, power and hold buffers by class of
+# cell, and a shift-mode hold repair on a copy without the scan hop hold buffers
+CENSUS_DIR := $(CURDIR)/build/census
+CENSUS_RELEASE ?= $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
+CENSUS_PREVIOUS ?= $(CURDIR)/build/$(DESIGN)
+CENSUS_POWER ?= $(CURDIR)/build/signoff/census_1_1/power/instances.tsv
+CENSUS_PREVIOUS_POWER ?= $(CURDIR)/build/signoff/full/power/instances.tsv
+CENSUS_CELL_AREA ?= 12449.2
+CENSUS_ODB = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.odb
+CENSUS_SPEF = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.spef
+CENSUS_STAGES = $(CENSUS_PREVIOUS)/orfs/results/asap7/$(DESIGN)/base
+CENSUS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) SDC_FILE=$(CURDIR)/$(SDC)
+
+# four threads, so that the census can run beside a sign-off run
+census: LAYOUT_THREADS := 4
+census: scripts/census.tcl scripts/census.py
+	@for input in $(CENSUS_ODB) $(CENSUS_SPEF) $(CENSUS_POWER) \
+	  $(addprefix $(CENSUS_STAGES)/,4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_route_before_eco.odb 6_final.odb); do \
+	  test -f $$input || { echo "census: no $$input"; exit 1; }; \
+	done
+	rm -rf $(CENSUS_DIR)
+	mkdir -p $(CENSUS_DIR)
+	$(CENSUS_ENV) ODB=$(CENSUS_ODB) OUTPUT=$(CENSUS_DIR)/cells.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells.log 2>&1 || { tail -20 $(CENSUS_DIR)/cells.log; exit 1; }
+	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
+	  $(CENSUS_ENV) ODB=$(CENSUS_STAGES)/$$stage.odb OUTPUT=$(CENSUS_DIR)/cells_$$stage.tsv \
+	    $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells_$$stage.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/cells_$$stage.log; exit 1; }; \
+	done
+	$(CENSUS_ENV) CENSUS=path ODB=$(CENSUS_ODB) SPEF=$(CENSUS_SPEF) CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv \
+	  OUTPUT=$(CENSUS_DIR)/scan_hop_func_FF.rpt \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/scan_hop.log 2>&1 || { tail -20 $(CENSUS_DIR)/scan_hop.log; exit 1; }
+	$(CENSUS_ENV) CENSUS=repair MODE=shift CORNER=FF ODB=$(CENSUS_ODB) CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv \
+	  OUTPUT=$(CENSUS_DIR)/repair_shift_FF.tsv OUTPUT_ODB=$(CENSUS_DIR)/repair_shift_FF.odb \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_shift_FF.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_shift_FF.log; exit 1; }
+	$(CENSUS_ENV) CENSUS=repair MODE=shift CORNER=SS ODB=$(CENSUS_DIR)/repair_shift_FF.odb \
+	  OUTPUT=$(CENSUS_DIR)/repair_shift_SS.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_shift_SS.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_shift_SS.log; exit 1; }
+	@for run in func_10 func_15 shift_15; do \
+	  $(CENSUS_ENV) CENSUS=repair MODE=$${run%_*} HOLD_MARGIN=$${run#*_} CORNER=FF ODB=$(CENSUS_ODB) \
+	    CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv OUTPUT=$(CENSUS_DIR)/repair_$${run}_FF.tsv \
+	    $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_$${run}_FF.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/repair_$${run}_FF.log; exit 1; }; \
+	done
+	$(CENSUS_ENV) CENSUS=repair MODE=func CORNER=FF ODB=$(CENSUS_ODB) OUTPUT=$(CENSUS_DIR)/repair_kept_FF.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_kept_FF.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_kept_FF.log; exit 1; }
+	python3 scripts/census.py $(CENSUS_DIR)/cells.tsv --release $(CENSUS_DIR)/cells_6_final.tsv \
+	  --stage "clock tree, func-mode repair" $(CENSUS_DIR)/cells_4_1_cts.tsv \
+	  --stage "clock tree, shift-mode repair" $(CENSUS_DIR)/cells_4_cts.tsv \
+	  --stage "global route, both modes" $(CENSUS_DIR)/cells_5_1_grt.tsv \
+	  --stage "detailed route" $(CENSUS_DIR)/cells_5_route_before_eco.tsv \
+	  --power $(CENSUS_POWER) $(if $(wildcard $(CENSUS_PREVIOUS_POWER)),--release-power $(CENSUS_PREVIOUS_POWER)) \
+	  --cell-area $(CENSUS_CELL_AREA) --repair $(addprefix $(CENSUS_DIR)/repair_,kept_FF.tsv shift_FF.tsv shift_SS.tsv func_10_FF.tsv func_15_FF.tsv shift_15_FF.tsv) \
+	  --timing $(CENSUS_PREVIOUS) --output $(CENSUS_DIR)/census.rst
+
 clean:
 	rm -rf $(BUILD)
 
@@ -594,4 +649,4 @@ FORCE:
 
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check FORCE
+	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check census FORCE
