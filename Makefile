@@ -40,7 +40,8 @@ endif
 
 BUILD := $(CURDIR)/build/$(BUILD_NAME)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-SYNTHESIS_SDC := constraints/$(DESIGN).sdc
+BASE_SDC := constraints/$(DESIGN).sdc
+SYNTHESIS_SDC := $(BASE_SDC)
 FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 SIGNOFF_MODE ?= func
 
@@ -193,7 +194,7 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 # Extraction of a routed database. Release 1.2 extracts as sign-off does, with
 # OpenROAD's extractor on the DEF and the cut resistances, since the layout
 # tool's own extraction read hold up to 2.9 ps better than sign-off at its
-# worst endpoints (run c02).
+# worst endpoints (run m03).
 # $(1): database, $(2): SPEF, $(3): log
 ifeq ($(EXTRACTION),signoff)
 define run_extraction
@@ -585,7 +586,7 @@ check: $(BUILD)/place.done
 # inputs rests, and the hold checks that the exception takes away
 SCAN_ENABLE_DIR := $(CHECK_DIR)/scan_enable
 SCAN_EXCEPTION_SDC := constraints/$(DESIGN)_scan.sdc
-SCAN_SDC_FILES ?= $(SYNTHESIS_SDC) $(SCAN_EXCEPTION_SDC)
+SCAN_SDC_FILES ?= $(BASE_SDC) $(SCAN_EXCEPTION_SDC)
 SCAN_CORNER ?= FF
 SCAN_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(SCAN_CORNER)
 
@@ -610,9 +611,9 @@ SCAN_ENABLE_BAD := without_case tie functional empty
 scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_database.tcl $(SCAN_SDC_FILES)
 	@test -f "$(CHECK_ODB)" || { echo "scan-enable-check-bad: no layout database in $(ORFS_RESULTS)"; exit 1; }
 	@rm -rf $(SCAN_ENABLE_BAD_DIR) && mkdir -p $(SCAN_ENABLE_BAD_DIR)
-	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(SYNTHESIS_SDC) > $(SCAN_ENABLE_BAD_DIR)/without_case.sdc
-	@test $$(( $$(wc -l < $(SYNTHESIS_SDC)) - $$(wc -l < $(SCAN_ENABLE_BAD_DIR)/without_case.sdc) )) -eq 1 \
-	  || { echo "scan-enable-check-bad: the case analysis on scan_en is not one line of $(SYNTHESIS_SDC)"; exit 1; }
+	@sed '/set_case_analysis 0 \[get_ports scan_en\]/d' $(BASE_SDC) > $(SCAN_ENABLE_BAD_DIR)/without_case.sdc
+	@test $$(( $$(wc -l < $(BASE_SDC)) - $$(wc -l < $(SCAN_ENABLE_BAD_DIR)/without_case.sdc) )) -eq 1 \
+	  || { echo "scan-enable-check-bad: the case analysis on scan_en is not one line of $(BASE_SDC)"; exit 1; }
 	@for net in tie functional; do \
 	  ODB=$(CHECK_ODB) SE_NET=$$net OUTPUT=$(SCAN_ENABLE_BAD_DIR)/$$net.odb \
 	    $(call run_layout,tests/scan_enable_bad_database.tcl) > $(SCAN_ENABLE_BAD_DIR)/$$net.edit.log 2>&1 \
@@ -623,7 +624,7 @@ scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_databa
 	@caught=0; \
 	for bad in $(SCAN_ENABLE_BAD); do \
 	  if [ $$bad = without_case ]; then \
-	    odb=$(CHECK_ODB); sdc="$(SCAN_ENABLE_BAD_DIR)/without_case.sdc $(filter-out $(SYNTHESIS_SDC),$(SCAN_SDC_FILES))"; \
+	    odb=$(CHECK_ODB); sdc="$(SCAN_ENABLE_BAD_DIR)/without_case.sdc $(filter-out $(BASE_SDC),$(SCAN_SDC_FILES))"; \
 	  else \
 	    odb=$(SCAN_ENABLE_BAD_DIR)/$$bad.odb; sdc="$(SCAN_SDC_FILES)"; \
 	  fi; \
@@ -733,6 +734,61 @@ doc/images/eco_lane_lock_lost.png: $(ECO_BUILD)/gds.done flow/image.tcl scripts/
 
 image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png
 
+# census of a routed release: cell area, power and hold buffers by class of
+# cell, and a shift-mode hold repair on a copy without the scan hop hold buffers
+CENSUS_DIR := $(CURDIR)/build/census
+CENSUS_RELEASE ?= $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
+CENSUS_PREVIOUS ?= $(CURDIR)/build/$(DESIGN)
+CENSUS_POWER ?= $(CURDIR)/build/signoff/census_1_1/power/instances.tsv
+CENSUS_PREVIOUS_POWER ?= $(CURDIR)/build/signoff/full/power/instances.tsv
+CENSUS_CELL_AREA ?= 12449.2
+CENSUS_ODB = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.odb
+CENSUS_SPEF = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.spef
+CENSUS_STAGES = $(CENSUS_PREVIOUS)/orfs/results/asap7/$(DESIGN)/base
+CENSUS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) SDC_FILE=$(CURDIR)/$(BASE_SDC)
+
+# four threads, so that the census can run beside a sign-off run
+census: LAYOUT_THREADS := 4
+census: scripts/census.tcl scripts/census.py
+	@for input in $(CENSUS_ODB) $(CENSUS_SPEF) $(CENSUS_POWER) \
+	  $(addprefix $(CENSUS_STAGES)/,4_1_cts.odb 4_cts.odb 5_1_grt.odb 5_route_before_eco.odb 6_final.odb); do \
+	  test -f $$input || { echo "census: no $$input"; exit 1; }; \
+	done
+	rm -rf $(CENSUS_DIR)
+	mkdir -p $(CENSUS_DIR)
+	$(CENSUS_ENV) ODB=$(CENSUS_ODB) OUTPUT=$(CENSUS_DIR)/cells.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells.log 2>&1 || { tail -20 $(CENSUS_DIR)/cells.log; exit 1; }
+	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
+	  $(CENSUS_ENV) ODB=$(CENSUS_STAGES)/$$stage.odb OUTPUT=$(CENSUS_DIR)/cells_$$stage.tsv \
+	    $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells_$$stage.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/cells_$$stage.log; exit 1; }; \
+	done
+	$(CENSUS_ENV) CENSUS=path ODB=$(CENSUS_ODB) SPEF=$(CENSUS_SPEF) CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv \
+	  OUTPUT=$(CENSUS_DIR)/scan_hop_func_FF.rpt \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/scan_hop.log 2>&1 || { tail -20 $(CENSUS_DIR)/scan_hop.log; exit 1; }
+	$(CENSUS_ENV) CENSUS=repair MODE=shift CORNER=FF ODB=$(CENSUS_ODB) CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv \
+	  OUTPUT=$(CENSUS_DIR)/repair_shift_FF.tsv OUTPUT_ODB=$(CENSUS_DIR)/repair_shift_FF.odb \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_shift_FF.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_shift_FF.log; exit 1; }
+	$(CENSUS_ENV) CENSUS=repair MODE=shift CORNER=SS ODB=$(CENSUS_DIR)/repair_shift_FF.odb \
+	  OUTPUT=$(CENSUS_DIR)/repair_shift_SS.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_shift_SS.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_shift_SS.log; exit 1; }
+	@for run in func_10 func_15 shift_15; do \
+	  $(CENSUS_ENV) CENSUS=repair MODE=$${run%_*} HOLD_MARGIN=$${run#*_} CORNER=FF ODB=$(CENSUS_ODB) \
+	    CENSUS_TABLE=$(CENSUS_DIR)/cells.tsv OUTPUT=$(CENSUS_DIR)/repair_$${run}_FF.tsv \
+	    $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_$${run}_FF.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/repair_$${run}_FF.log; exit 1; }; \
+	done
+	$(CENSUS_ENV) CENSUS=repair MODE=func CORNER=FF ODB=$(CENSUS_ODB) OUTPUT=$(CENSUS_DIR)/repair_kept_FF.tsv \
+	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/repair_kept_FF.log 2>&1 || { tail -20 $(CENSUS_DIR)/repair_kept_FF.log; exit 1; }
+	python3 scripts/census.py $(CENSUS_DIR)/cells.tsv --release $(CENSUS_DIR)/cells_6_final.tsv \
+	  --stage "clock tree, func-mode repair" $(CENSUS_DIR)/cells_4_1_cts.tsv \
+	  --stage "clock tree, shift-mode repair" $(CENSUS_DIR)/cells_4_cts.tsv \
+	  --stage "global route, both modes" $(CENSUS_DIR)/cells_5_1_grt.tsv \
+	  --stage "detailed route" $(CENSUS_DIR)/cells_5_route_before_eco.tsv \
+	  --power $(CENSUS_POWER) $(if $(wildcard $(CENSUS_PREVIOUS_POWER)),--release-power $(CENSUS_PREVIOUS_POWER)) \
+	  --cell-area $(CENSUS_CELL_AREA) --repair $(addprefix $(CENSUS_DIR)/repair_,kept_FF.tsv shift_FF.tsv shift_SS.tsv func_10_FF.tsv func_15_FF.tsv shift_15_FF.tsv) \
+	  --timing $(CENSUS_PREVIOUS) --output $(CENSUS_DIR)/census.rst
+
 clean:
 	rm -rf $(BUILD)
 
@@ -741,4 +797,4 @@ FORCE:
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
-	scan-enable-check scan-enable-check-bad FORCE
+	scan-enable-check scan-enable-check-bad census FORCE

@@ -22,5 +22,5 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # ECO
 # The flow's extraction and timer read hold within 1 ps of sign-off at FF
-# (run c02), so the routed database is mended to a small margin only.
+# (run m03), so the routed database is mended to a small margin only.
 export ECO_HOLD_MARGIN = 3

@@ -110,7 +110,7 @@ The constraints hold ``scan_en`` at 0 in func mode, which turns off the two
 SI checks of the scan flop's view that need SE high, but the view also has an
 SI hold check without a condition, and that check stays in force. The flow
 and sign-off both time it against ``core_clk``, so func mode asks hold of
-every scan hop (run c02 shows one such path). This paragraph first gave a
+every scan hop (run m01 shows one such path). This paragraph first gave a
 free ``scan_en`` as the cause, which was wrong. Hold-buffer area rose from 558.0 um2 (4.49%) to 565.4 um2 (4.54%)
 against the 8% target.
 

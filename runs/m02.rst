@@ -1,4 +1,4 @@
-Run c03: proof of the scan-input hold exception
+Run m02: proof of the scan-input hold exception
 ===============================================
 
 ``constraints/kufstein_gbx_scan.sdc`` drops, in func mode only, the hold
