@@ -29,8 +29,13 @@ endef
 # layout: the flow's makefile runs the layout tool in place of OpenROAD, and
 # its own synthesis step is kept from running again
 LAYOUT_EXE := $(shell command -v $(LAYOUT_TOOL))
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# Release 1.2's hold repair mends only the ends that miss their margin. By
+# default the layout tool's repair also pads ends that meet it: release 1.0's
+# post-route stage added 1,903 hold buffers where 56 ends missed (run m01).
+HOLD_REPAIR_ARGS = $(if $(filter 1.2,$(RELEASE)),-hold_missed_only)
 
 # $(1): script, with the layout tool's command line
 define run_layout
