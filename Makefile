@@ -64,7 +64,7 @@ outline: $(NETLIST)
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
-GRT_SCRIPTS := $(if $(filter 1.2,$(RELEASE)),flow/post_global_route.tcl)
+GRT_SCRIPTS := $(if $(filter 1.2,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
 CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 all: place

@@ -18,6 +18,7 @@ export HOLD_SLACK_MARGIN = 5
 
 # global route
 # Cells on paths with slack are sized down for power after the repairs.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
 # ECO

@@ -44,7 +44,8 @@ if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 }
 if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose {*}$hold_args
 }
 detailed_placement
 

@@ -218,7 +218,7 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-repair_timing_helper
+repair_timing_helper {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
 detailed_placement
 hold_cells $early_buffers
 estimate_parasitics -placement

@@ -65,7 +65,8 @@ report_worst_slack -min
 if {$routed} {
   global_route -start_incremental
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set hold_args [expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose {*}$hold_args
 detailed_placement
 if {$routed} {
   global_route -end_incremental
