@@ -49,37 +49,3 @@ foreach name $kept {
   }
 }
 puts "scan: $swapped flops swapped for scan flops, [llength $kept] reset synchronizer flops kept"
-
-# Clock gates that synthesis put on register enables come with SE tied low.
-# scan_en opens them, so that their registers shift.
-set opened 0
-set clock_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_gates $inst
-  }
-}
-foreach inst $clock_gates {
-  set enable_pin [$inst findITerm SE]
-  set net [$enable_pin getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set tied 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 1
-    }
-  }
-  if {$tied} {
-    $enable_pin disconnect
-    $enable_pin connect $enable_net
-    incr opened
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set tie [[lindex [$net getITerms] 0] getInst]
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $net
-    }
-  }
-}
-puts "scan: $opened clock gates opened by scan_en"

@@ -26,9 +26,6 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_po
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-if {$::env(CLOCK_GATE_CELL) ne ""} {
-  set_clock_gating -cells $::env(CLOCK_GATE_CELL)
-}
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt

@@ -13,16 +13,14 @@ SYNTHESIS_THREADS := 6
 LAYOUT_THREADS := 6
 
 # synthesis
-# Release 1.2 frees the fractional-drive cells (SYNTHESIS_FRACTIONAL) and
-# gates register enables with the clock gate that SYNTHESIS_CLOCK_GATE names.
-SYNTHESIS_DONT_USE = $(strip $(if $(SYNTHESIS_FRACTIONAL),,*x1p*_ASAP7* *xp*_ASAP7*) SDF* \
-	$(if $(SYNTHESIS_CLOCK_GATE),,ICG*) DLL* DFFHQx4_ASAP7_75t_R)
+# Release 1.2 frees the fractional-drive cells (SYNTHESIS_FRACTIONAL).
+SYNTHESIS_DONT_USE = $(strip $(if $(SYNTHESIS_FRACTIONAL),,*x1p*_ASAP7* *xp*_ASAP7*) SDF* ICG* DLL* DFFHQx4_ASAP7_75t_R)
 
 # $(1): output folder
 define run_synthesis
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1) RTL_FILES="$(RTL)" SDC_FILE=$(SYNTHESIS_SDC) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTHESIS_THREADS) \
-	DONT_USE_CELLS="$(SYNTHESIS_DONT_USE)" CLOCK_GATE_CELL="$(SYNTHESIS_CLOCK_GATE)" \
+	DONT_USE_CELLS="$(SYNTHESIS_DONT_USE)" \
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
