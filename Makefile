@@ -18,7 +18,6 @@ SDC := constraints/$(DESIGN).sdc
 FLOW_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TARGETS_FILE := signoff/$(DESIGN).targets.toml
-SYNTHESIS_CLOCK_GATE :=
 SYNTHESIS_FRACTIONAL :=
 EXTRACTION := layout
 RTL_SOURCE_DONE :=
@@ -30,7 +29,6 @@ SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
 FLOW_CONFIG := flow/config_1_2.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
 TARGETS_FILE := signoff/$(DESIGN)_1_2.targets.toml
-SYNTHESIS_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTHESIS_FRACTIONAL := 1
 EXTRACTION := signoff
 RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_1_1)/source.done
@@ -84,7 +82,7 @@ endef
 synth: $(NETLIST)
 
 $(BUILD)/synth.inputs: $(RTL_SOURCE_DONE) FORCE
-	$(call stamp,$(RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(RTL) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS)$(if $(SYNTHESIS_CLOCK_GATE), clock gate $(SYNTHESIS_CLOCK_GATE)))
+	$(call stamp,$(RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(RTL) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS)$(if $(SYNTHESIS_FRACTIONAL), fractional-drive cells))
 
 ifdef SDC_SOURCES
 $(SDC): $(SDC_SOURCES)
@@ -207,6 +205,12 @@ ODB=$(1) SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/extract.t
 endef
 endif
 
+# Release 1.2 mends each mode one corner a session, as sign-off times it. With
+# both corners loaded, the port budgets of the fast corner counted from
+# another register's clock, which read a receive input's hold 6 ps better
+# than a session of the fast corner alone (run m03).
+ECO_SESSIONS := $(if $(filter 1.2,$(RELEASE)),fast slow,both)
+
 # ECO on the routed database: nets left with router violations routed again,
 # then hold, slew and capacitance misses mended one mode at a time, each on
 # parasitics extracted after the last change
@@ -223,11 +227,12 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,$(BUILD)/route_extract.log) \
 	  || { tail -5 $(BUILD)/route_extract.log; exit 1; }
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
-	for mode in func shift; do \
-	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$mode.spef,$(BUILD)/eco_extract_$$mode.log) || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$mode \
-	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$mode.spef || exit 1; \
-	done
+	for mode in func shift; do for corners in $(ECO_SESSIONS); do \
+	  session=$$mode$(if $(filter 1.2,$(RELEASE)),_$$corners); \
+	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$session.spef,$(BUILD)/eco_extract_$$session.log) || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$session \
+	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2,$(RELEASE)),CORNERS=$$corners) || exit 1; \
+	done; done
 	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,$(BUILD)/eco_extract.log)
 	$(call stage_timing,eco,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,1)
 	touch $@
@@ -433,7 +438,6 @@ $(ECO_BUILD)/synth.inputs: $(ECO_SOURCE)/source.done FORCE
 	$(call stamp,$(ECO_RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(notdir $(ECO_RTL)) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
 
 $(ECO_NETLIST): RTL := $(ECO_RTL)
-$(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_CLOCK_GATE :=
 $(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_FRACTIONAL :=
 $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 	@mkdir -p $(@D)

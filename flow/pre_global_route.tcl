@@ -3,6 +3,6 @@
 if {[info commands ::stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::stock_repair_timing_helper {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    ::stock_repair_timing_helper {*}$args {*}[expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}]
   }
 }
