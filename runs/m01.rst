@@ -494,4 +494,28 @@ and were not checked cell by cell against the scripts that inserted them.
 Plan
 ----
 
-to be written
+The census sets the plan for release 1.2. Each cost is taken at its cause,
+and all fixes go into one layout, judged at placement and global route.
+
+* Scan hops. 2,915 hold buffers sit on scan hops, because func mode times SI
+  through the check without a condition. A func-mode hold exception on every
+  SI pin (``constraints/kufstein_gbx_scan.sdc``) removes that check, and
+  ``make scan-enable-check`` proves that ``scan_en`` = 0 holds every SE pin
+  low (run m02). Shift mode still pads the hops, about 446 buffers on this
+  layout's estimate.
+* Padding. The layout tool's hold repair also pads ends that meet their
+  margin: 1,903 buffers after routing where 56 ends missed. Release 1.2's
+  repairs mend only the ends that miss.
+* Hold margin. The flow mends 15 ps after routing because its timing read
+  differs from sign-off's. Run m03 traces the difference to the extraction
+  and to timing both corners in one session. Release 1.2 extracts as
+  sign-off does, mends one corner a session and keeps 3 ps after routing.
+* Cells. Fractional-drive cells and the kit's hold buffers are freed in
+  synthesis and layout, and kept only if the router reaches them.
+* Sizing. Cells on paths with slack are sized down for power after the
+  repairs at global route.
+* Clock network. The registers take 21.3 mW, nearly all of it at their clock
+  pins, and the tree 8.8 mW. Clock gating of register enables is tried on a
+  trial layout against the insertion-delay and schedule targets.
+* Leakage. The standard cells leak about 0.015 mW at TT, so threshold
+  voltage is left as it is.
