@@ -575,6 +575,24 @@ eco-check: $(ECO_BUILD)/gds.done $(BUILD_1_0)/place.done
 	python3 scripts/pin_order.py check $(ECO_BUILD)/final.def --table doc/pin_order.rst || status=1; \
 	exit $$status
 
+# hold slack per endpoint in the flow's timer against a sign-off run's, at
+# FF in both modes, on the flow's extraction unless CHECK_SPEF names another
+HOLD_COMPARE_DIR = $(CHECK_DIR)/hold_compare
+HOLD_COMPARE_SIGNOFF ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+HOLD_COMPARE_SDC = $(or $(SDC_SOURCES),$(SDC))
+
+hold-compare: scripts/hold_compare.tcl scripts/hold_compare.py
+	@test -f "$(CHECK_ODB)" || { echo "hold-compare: no layout database in $(ORFS_RESULTS)"; exit 1; }
+	@rm -rf $(HOLD_COMPARE_DIR) && mkdir -p $(HOLD_COMPARE_DIR)
+	@echo "hold-compare: $(CHECK_ODB) $(CHECK_SPEF) against $(HOLD_COMPARE_SIGNOFF)"
+	@for mode in func shift; do \
+	  ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$$mode CORNER=FF SDC_FILES="$(HOLD_COMPARE_SDC)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    OUTPUT=$(HOLD_COMPARE_DIR)/$$mode.tsv $(call run_layout,scripts/hold_compare.tcl) > $(HOLD_COMPARE_DIR)/$$mode.log 2>&1 \
+	    || { tail -5 $(HOLD_COMPARE_DIR)/$$mode.log; exit 1; }; \
+	  echo "== $$mode FF"; \
+	  python3 scripts/hold_compare.py $(HOLD_COMPARE_DIR)/$$mode.tsv $(HOLD_COMPARE_SIGNOFF)/timing/$$mode/FF/sta.tsv || exit 1; \
+	done
+
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.
 check: $(BUILD)/place.done
@@ -801,4 +819,4 @@ FORCE:
 .PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
-	scan-enable-check scan-enable-check-bad census FORCE
+	scan-enable-check scan-enable-check-bad census hold-compare FORCE
