@@ -121,7 +121,7 @@ tool-versions:
 
 # own checks: scan shift simulation and the targets that sign-off does not
 # measure, on the newest layout database unless CHECK_ODB names another
-CHECK_DIR := $(CURDIR)/build/owncheck
+CHECK_DIR := $(BUILD)/owncheck
 STAGE_DATABASES = $(wildcard $(addprefix $(ORFS_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 CHECK_ODB ?= $(if $(STAGE_DATABASES),$(shell ls -t $(STAGE_DATABASES) | head -1))
 CHECK_SPEF ?= $(wildcard $(basename $(CHECK_ODB)).spef)
