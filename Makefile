@@ -74,8 +74,8 @@ all: place
 # $(1): input files, $(2): settings
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | sed 's|  $(CURDIR)/|  |'; echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -370,31 +370,57 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers.rst
 	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
 
-# whole sign-off from a clean checkout: the release layout and its views, the
-# ECO's layout on the release database, every sign-off check of both, the own
-# checks of both, and the Murphi models
-# Every part runs, and any failed part fails the target. The sign-off runs
-# write their figures to runs/signoff.csv. The release DEF must be the one of
-# run s03, since the ECO starts from it.
+# whole sign-off from a clean checkout: the layouts and views of releases 1.0
+# and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
+# sign-off check of all three, their own checks and the Murphi models
+# Sign-off runs one at a time, and the own checks of each release and the
+# models run beside it, each into a log of its own. Every part runs, and any
+# failed part fails the target. The sign-off runs write their figures to
+# runs/signoff.csv. The DEFs of releases 1.0 and 1.1 must be those of runs s03
+# and s05.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
+ECO_DEF_SHA256 := ee845fcc155f2badccd16074d244b9140490b106716a211ba17feda436263122
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
 SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-xcheck eco-views-check
+SIGNOFF_1_2_CHECKS := $(SIGNOFF_OWN_CHECKS) scan-enable-check equiv hold-compare
+SIGNOFF_LOGS := build/signoff/logs
+
+layouts-1.0:
+	$(MAKE) --no-print-directory gds views RELEASE=1.0
+	$(MAKE) --no-print-directory eco-lane-lock-lost
+
+layouts-1.2:
+	$(MAKE) --no-print-directory gds views RELEASE=1.2
+
+# $(1): log name, $(2): make arguments, $(3): targets
+define own_checks
+	status=0; for check in $(3); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check $(2) || { echo "== $$check FAILED"; status=1; }; \
+	done > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	grep '^== ' $(SIGNOFF_LOGS)/$(1).log | sed 's/^/$(1) /'; exit $$status
+endef
 
 signoff:
-	$(MAKE) gds views eco-lane-lock-lost
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j2 layouts-1.0 layouts-1.2
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "== release DEF"; \
-	echo "$(RELEASE_DEF_SHA256)  $(BUILD)/final.def" | sha256sum --check || { echo "== release DEF differs from run s03's"; status=1; }; \
+	echo "== release DEFs"; \
+	echo "$(RELEASE_DEF_SHA256)  $(BUILD_1_0)/final.def" | sha256sum --check || { echo "== release 1.0 DEF differs from run s03's"; status=1; }; \
+	echo "$(ECO_DEF_SHA256)  $(ECO_BUILD)/final.def" | sha256sum --check || { echo "== release 1.1 DEF differs from run s05's"; status=1; }; \
+	( $(MAKE) --no-print-directory model > $(SIGNOFF_LOGS)/model.log 2>&1 ) & model=$$!; \
+	( $(call own_checks,checks_1_0,RELEASE=1.0,$(SIGNOFF_OWN_CHECKS)) ) & checks_1_0=$$!; \
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full || status=1; \
-	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
-	done; \
+	( $(call own_checks,checks_1_1,,$(SIGNOFF_ECO_CHECKS)) ) & checks_1_1=$$!; \
 	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --record --out build/signoff/$(ECO_NAME) || status=1; \
-	for check in $(SIGNOFF_ECO_CHECKS) model; do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "== $$check FAILED"; status=1; }; \
+	( $(call own_checks,checks_1_2,RELEASE=1.2,$(filter-out hold-compare,$(SIGNOFF_1_2_CHECKS))) ) & checks_1_2=$$!; \
+	signoff run signoff/$(DESIGN)_1_2.toml --record --out build/signoff/$(DESIGN)_1_2 || status=1; \
+	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
+	for part in checks_1_0:$$checks_1_0 checks_1_1:$$checks_1_1 checks_1_2:$$checks_1_2 model:$$model; do \
+	  wait $${part#*:} && echo "== $${part%:*} passed" || { echo "== $${part%:*} FAILED, see $(SIGNOFF_LOGS)/$${part%:*}.log"; status=1; }; \
 	done; \
+	tail -6 $(SIGNOFF_LOGS)/model.log; \
 	exit $$status
 
 # functional ECO "lane lock lost" on the routed 1.0 database
@@ -816,7 +842,7 @@ clean:
 
 FORCE:
 
-.PHONY: all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: layouts-1.0 layouts-1.2 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
 	scan-enable-check scan-enable-check-bad census hold-compare FORCE
