@@ -717,7 +717,7 @@ XCHECK_FILES := rtl/models/fakeregfile_128x64.sv tests/xcheck_tb.sv
 
 xcheck: xcheck-rtl xcheck-placed
 
-xcheck-rtl:
+xcheck-rtl: $(RTL_SOURCE_DONE)
 	$(call run_four_state,$(BUILD)/xcheck/rtl,$(RTL) $(XCHECK_FILES),xcheck_tb)
 
 xcheck-placed: $(PLACED_NETLIST)
@@ -726,9 +726,9 @@ xcheck-placed: $(PLACED_NETLIST)
 # continuous integration
 # Every step runs, in order, and any failed step fails the target. A sign-off
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
-# run with the bench since the RTL freeze.
+# run with the bench since the RTL freeze. The layout steps place release 1.2.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench eco-bench place check equiv early crossings xcheck
+CI_STEPS := model-tests bench eco-bench place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck
 
 model-tests:
 	python3 -m pytest -q model
