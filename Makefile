@@ -358,17 +358,19 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    || { tail -20 $(DOC_TABLES)/func_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/skew_table.py --slow $(DOC_TABLES)/func_SS.tsv --fast $(DOC_TABLES)/func_FF.tsv \
-	  --targets $(TARGETS_FILE) --output doc/skew_schedule.rst
-	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
+	  --targets $(TARGETS_FILE) --release $(RELEASE) --output doc/skew_schedule.rst
+	@for stage in 3_place 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
-	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) \
+	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) --release $(RELEASE) \
+	  --last-stage "post-route repair, each mode and corner in a session of its own" \
+	  --stage "floorplan and placement repair" $(DOC_TABLES)/cells_3_place.tsv \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
 	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv \
 	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers.rst
-	python3 scripts/pin_order.py write $(BUILD)/final.def --output doc/pin_order.rst
+	python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) --output doc/pin_order.rst
 
 # whole sign-off from a clean checkout: the layouts and views of releases 1.0
 # and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
@@ -806,7 +808,7 @@ census: scripts/census.tcl scripts/census.py
 	mkdir -p $(CENSUS_DIR)
 	$(CENSUS_ENV) ODB=$(CENSUS_ODB) OUTPUT=$(CENSUS_DIR)/cells.tsv \
 	  $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells.log 2>&1 || { tail -20 $(CENSUS_DIR)/cells.log; exit 1; }
-	@for stage in 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
+	@for stage in 3_place 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  $(CENSUS_ENV) ODB=$(CENSUS_STAGES)/$$stage.odb OUTPUT=$(CENSUS_DIR)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/census.tcl) > $(CENSUS_DIR)/cells_$$stage.log 2>&1 \
 	    || { tail -20 $(CENSUS_DIR)/cells_$$stage.log; exit 1; }; \
