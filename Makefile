@@ -364,7 +364,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
 	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) --release $(RELEASE) \
-	  --last-stage "post-route repair, each mode and corner in a session of its own" \
+	  --last-stage "$(if $(filter 1.2,$(RELEASE)),post-route repair$(comma) each mode and corner in a session of its own,ECO on the routed database$(comma) both modes)" \
 	  --stage "floorplan and placement repair" $(DOC_TABLES)/cells_3_place.tsv \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
