@@ -33,7 +33,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # cells
 # The list replaces the platform's, which bars the scan flops that the
-# floorplan step swaps in and which repair must be free to size.
+# floorplan step swaps in and which repair must be free to size. It keeps the
+# platform's bar on fractional-drive cells (*x1p*, *xp*), under which release
+# 1.0 was laid out and signed off; release 1.2 frees them.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_R
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_GATE_CELL = AND2x2_ASAP7_75t_R

@@ -9,8 +9,10 @@ export SDC_FILE = $(BUILD_DIR)/kufstein_gbx.sdc
 export CONSTRAINTS = $(SDC_FILE)
 
 # cells
-# Fractional-drive cells are free, the kit's hold buffers among them. Clock
-# gates stay as synthesis placed them.
+# Fractional-drive cells are free, the kit's hold buffers among them: the
+# router reached every one of them on the trial layouts with no violation,
+# and they are most of the area saved (run t01). Clock gates stay as
+# synthesis placed them.
 override export DONT_USE_CELLS = ICG* DFFHQx4_ASAP7_75t_R
 
 # repair
