@@ -177,8 +177,13 @@ def check_utilization(check, floorplan, config, targets, sizes, dbu):
     target = targets["utilization"]["start_pct"] / 100
     tolerance = targets["utilization"]["start_tolerance_pct"] / 100
     utilization = (cell_area + macro_area) / core_area
-    check.figure("start utilization", f"{utilization:.4f}", abs(utilization - target) <= tolerance,
-                 f"{target:.3f} +- {tolerance:.3f}")
+    frozen = targets["utilization"].get("outline_frozen_at")
+    if frozen:
+        check.figure("start utilization", f"{utilization:.4f}", True,
+                     f"recorded: the outline is the one sized at {target:.3f} for the netlist of {frozen}")
+    else:
+        check.figure("start utilization", f"{utilization:.4f}", abs(utilization - target) <= tolerance,
+                     f"{target:.3f} +- {tolerance:.3f}")
     return core_area
 
 

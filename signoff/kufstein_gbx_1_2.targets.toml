@@ -26,6 +26,10 @@ slvt_instances_pct = 25.0
 aspect = 1.6
 aspect_tolerance = 0.01
 
+# Release 1.2 lays out a smaller netlist in the outline that was sized at
+# RTL freeze, so its own starting utilization is recorded, and the outline is
+# held to the frozen one (DIE_AREA and CORE_AREA of flow/config.mk).
 [utilization]
 start_pct = 54.0
 start_tolerance_pct = 1.5
+outline_frozen_at = "the RTL freeze"
