@@ -263,8 +263,13 @@ def main():
     start = 100.0 * utilization(floorplan)
     target = limits["utilization"]["start_pct"]
     tolerance = limits["utilization"]["start_tolerance_pct"]
-    check.figure("targets_utilization", f"starting utilization, {stage_of(floorplan)}", f"{start:.2f}%",
-                 abs(start - target) <= tolerance, f"{target} +- {tolerance}%")
+    frozen = limits["utilization"].get("outline_frozen_at")
+    if frozen:
+        check.note(f"starting utilization, {stage_of(floorplan)}", f"{start:.2f}%")
+        print(f"     the outline is the one sized at {target}% for the netlist of {frozen}")
+    else:
+        check.figure("targets_utilization", f"starting utilization, {stage_of(floorplan)}", f"{start:.2f}%",
+                     abs(start - target) <= tolerance, f"{target} +- {tolerance}%")
     check.note(f"utilization, {stage_of(layout)}", f"{100.0 * utilization(layout):.2f}%")
 
     if check.misses:
