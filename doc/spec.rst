@@ -1081,3 +1081,61 @@ ports, pins, pin order, outline, placement and clock tree, except for the new
 registers on the clock tree and the removed gates of the old read mux. Its
 own targets are those of the release, measured on the ECO's database by the
 same scripts. The figures are recorded in ``runs/e02.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 function, in the outline and
+with the pins and pin order of release 1.1, that takes less standard-cell area
+and power. Its sources are those of release 1.1 (the release 1.0 sources with
+the patches of ``eco/lane_lock_lost/``), and its netlist must be equal to
+them. ``make`` builds release 1.2 unless ``RELEASE=1.0`` is given, in the
+build folder ``build/kufstein_gbx_1_2``. Release 1.0's settings stay as they
+were, and the settings of release 1.2 (``flow/config_1_2.mk``) add to them,
+so that the release 1.0 layout and the release 1.1 ECO on it are still rebuilt
+exactly.
+
+Release 1.2 differs from release 1.0's flow in these points:
+
+* Synthesis and layout may use the fractional-drive cells (``*xp*``,
+  ``*x1p*``), the kit's hold buffers ``HB1xp67`` to ``HB4xp67`` among them.
+* In func mode the SI pins of the scan flops have no hold check
+  (``constraints/kufstein_gbx_scan.sdc``). The scan flop's view keeps an SI
+  hold check without a condition beside the two that need SE high, and
+  ``scan_en`` = 0 holds every SE pin low in func mode, so SI is never
+  captured there. ``make scan-enable-check`` traces every SE pin to
+  ``scan_en`` through buffers and reads its case value. Shift mode times the
+  scan links as before.
+* Hold repair mends only the ends that miss their margin: 5 ps before routing
+  and 3 ps after it.
+* The routed database is extracted as sign-off extracts it, and the
+  post-route repair times each mode one corner a session, as sign-off does.
+  ``make hold-compare`` compares the flow's hold slack with a sign-off run's
+  end by end.
+* Cells on paths with slack are sized down for power after the repairs at
+  global route.
+
+The outline stays the one sized at 54% starting utilization for the RTL-freeze
+netlist, so the smaller netlist of release 1.2 starts at a lower utilization,
+which the floorplan and targets checks record.
+
+Release 1.2 has its own sign-off configuration,
+``signoff/kufstein_gbx_1_2.toml``, with the same limits file. It lists both
+constraint files in each mode, and its frozen table compares the layout with
+release 1.1's DEF and keeps the ports, pins, pin order and outline. It has
+two goals against release 1.1 (12,449.2 um2 and 112.96 mW in run s05):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 bound
+   * - standard-cell area (``cell_area_um2``)
+     - at most 12,070 um2, 3% below release 1.1
+   * - power at the workload (``power_mw``)
+     - at most 110.9 mW, 5% of release 1.1's 41.5 mW outside the SRAMs below it
+   * - hold buffers (``signoff/kufstein_gbx_1_2.targets.toml``)
+     - under 3.0% of standard-cell area
+
+Every other limit and target of the specification holds for release 1.2 as
+for release 1.0.
