@@ -42,3 +42,9 @@ e02b,2026-12-20,f4a8b77,final (functional ECO),20.1,0.0,17.5,n/a,0,12449.8,77493
 e02,2026-12-20,7b1a738,final (functional ECO),22.3,0.0,17.5,n/a,0,12449.2,77486,new registers pulled toward their clock leaf; sign-off slack clocks electrical frozen equiv pass; clock slew 38.7 ps; scan-sim targets and check pass; see e02.rst
 s05,2026-12-20,e42fadc,make signoff (release 1.0 and the ECO; clean clone),22.3,0.0,17.5,n/a,0,12449.2,77486,SIGNOFF PASS for release 1.0 (27 checks; DEF equal to s03) and the ECO (28 checks with frozen); every own check and the Murphi models passed; see s05.rst
 rel2,2026-12-20,7d36d74,sign-off --release of release 1.0 and the ECO (s05 layouts),22.3,0.0,17.5,n/a,0,12449.2,77486,SIGNOFF PASS under the release bars: 28 checks for release 1.0 and 29 for the ECO; release 1.1; see s05.rst
+m01,2026-12-21,904d6b6,census of release 1.1 (s05 layout),22.3,0.0,17.5,n/a,,12449.2,77486,area and power by class; 2915 of 6543 hold buffers on scan hops; post-route stage of 1.0 added 1903 where 56 ends missed; see m01.rst
+m02,2026-12-21,084afb3,scan enable proof (1.0 and 1.1 layouts),,,,n/a,,,,every SE pin traced to scan_en and at 0 in func mode; the exception removes exactly the SI hold checks; four bad inputs failed; see m02.rst
+m03,2026-12-21,56d5279,hold timing of the flow against sign-off (1.0 and 1.1 layouts),,,,n/a,,,,flow extraction reads hold up to 2.9 ps better than sign-off; with sign-off's SPEF within 0.08 ps; two-corner session 6 ps better at a port; see m03.rst
+t01a,2026-12-21,b7f8a96,final (release 1.2 trial without clock gates),41.4,0.0,9.7,n/a,0,10687.9,71185,fractional-drive cells free; power 109.17 mW at sign-off's power check; hold buffers 1.57%; see t01.rst
+t01b,2026-12-21,b7f8a96,final (release 1.2 trial with clock gates),8.6,0.0,10.9,n/a,0,10565.6,68435,1657 inferred clock gates; power 99.81 mW; core_clk insertion 374 ps at SS against 350 and offsets off plan; see t01.rst
+t02,2026-12-21,79010cd,sign-off (release 1.2 layout),50.6,0.0,4.5,n/a,0,10619.6,69844,29 of 30 checks passed and record had no row yet; power 109.19 mW; hold buffers 0.79%; see t02.rst
