@@ -50,7 +50,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 include tools/tools.mk
 include model/model.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 
 LIBERTY_SLOW := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
@@ -375,8 +375,10 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 # whole sign-off from a clean checkout: the layouts and views of releases 1.0
 # and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
 # sign-off check of all three, their own checks and the Murphi models
-# Sign-off runs one at a time, and the own checks of each release and the
-# models run beside it, each into a log of its own. Every part runs, and any
+# The stock flow's makefile is not safe to run in parallel, so the two layouts
+# run as jobs of their own and it is called with -j1. Sign-off runs one at a
+# time, and the own checks of each release and the models run beside it, each
+# into a log of its own. Every part runs, and any
 # failed part fails the target. The sign-off runs write their figures to
 # runs/signoff.csv. The DEFs of releases 1.0 and 1.1 must be those of runs s03
 # and s05.
@@ -405,8 +407,14 @@ endef
 
 signoff:
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j2 layouts-1.0 layouts-1.2
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "== layouts of releases 1.0 and 1.2, logs in $(SIGNOFF_LOGS)"; \
+	( $(MAKE) --no-print-directory layouts-1.0 > $(SIGNOFF_LOGS)/layouts_1_0.log 2>&1 ) & first=$$!; \
+	( $(MAKE) --no-print-directory layouts-1.2 > $(SIGNOFF_LOGS)/layouts_1_2.log 2>&1 ) & second=$$!; \
+	status=0; \
+	wait $$first || { tail -20 $(SIGNOFF_LOGS)/layouts_1_0.log; status=1; }; \
+	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_2.log; status=1; }; \
+	exit $$status
 	@status=0; \
 	echo "== release DEFs"; \
 	echo "$(RELEASE_DEF_SHA256)  $(BUILD_1_0)/final.def" | sha256sum --check || { echo "== release 1.0 DEF differs from run s03's"; status=1; }; \
@@ -477,7 +485,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 # only the steps from it on.
 ECO_WORK := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD_1_0) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
