@@ -8,21 +8,22 @@ lanes at 25.78125 Gb/s with a new Interlaken framing layer. The block is one
 flat level, `kufstein_gbx`, clocked by `core_clk` at 931 ps, with a register
 port on `reg_clk` and sixteen scan chains on `scan_clk`.
 
-![routed layout](doc/images/routed.png)
+![routed layout of release 1.2](doc/images/routed.png)
 
-The routed block, 205.956 x 128.520 um, with the eight SRAMs across the
-middle and the clock wires drawn (run s03).
+Release 1.2, routed: 205.956 x 128.520 um, with the eight SRAMs across the
+middle and the clock wires drawn (run t02).
 
-**Status: releases 1.0 and 1.1 are signed off.** Release 1.1 adds the
-`LANE_LOCK_LOST` register as a functional ECO on the routed release 1.0. One
-`make signoff` from a clean checkout (run s05, commit `e42fadc`) rebuilt the
-release 1.0 layout byte for byte (the DEF of run s03), built the ECO on it,
-and ended with SIGNOFF PASS for both sign-off configurations: 27 checks for
-release 1.0 and 28 for the ECO, whose frozen check holds the release's
-ports, pins, pin order, outline, placement and clock tree. Every own check
-passed on both, and the Murphi models passed. `signoff/pending` is empty.
-The release run (`signoff run --release` on both configurations) passed on
-the release commit `7d36d74`. The record is `runs/s05.rst`.
+**Status: release 1.2 is built and its sign-off passes every check, but it
+is not released yet.** Release 1.2 is a new layout of the release 1.1
+function, in the same outline, pins and pin order, with 14.7% less
+standard-cell area, 3.3% less power and one seventh of the hold buffers.
+Its first sign-off (run t02) passed 29 of its 30 checks; the thirtieth,
+`record`, needs the row that a `make signoff` with `--record` writes. Run
+s06, one `make signoff` from a clean clone that sees the lock, rebuilds
+releases 1.0 and 1.1 and builds 1.2 (see below for its result). The release
+runs (`signoff run --release` on all three configurations) have not been
+made, so 1.2 has no release commit yet. Releases 1.0 and 1.1 stay signed off.
+`signoff/pending` is empty.
 
 ## Releases
 
@@ -32,70 +33,96 @@ A release is named by its commit; the repository carries no tags.
 |---|---|---|---|
 | 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`) | first release |
 | 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`) | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
+| 1.2 | not released | sign-off run t02 (every check but `record`) and `make signoff` run s06 (`runs/t02.rst`, `runs/s06.rst`); the release runs are open | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`) |
 
 ## Targets and results
 
-The release 1.0 figures come from run s03: `make signoff` in a fresh clone
-of commit `7d40029`, which rebuilt the layout from the frozen RTL
-(`61ea112`) and ran the whole sign-off (`runs/s03.rst`, `runs/signoff.csv`)
-and the own checks. Run s05 rebuilt the same DEF and gave the same sign-off
-figures. The release 1.1 figures come from the ECO part of run s05 (commit
-`e42fadc`), measured by the same checks on the ECO's layout.
+The release 1.2 figures come from run t02: the layout of commit `79010cd`
+and `signoff run signoff/kufstein_gbx_1_2.toml` on it. The release 1.0
+figures come from run s03 (`make signoff` in a fresh clone of `7d40029`), and
+those of release 1.1 from the ECO part of run s05 (commit `e42fadc`). Runs
+s05 and s06 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte.
 
-| Target | Specification | Release 1.0 (s03) | Release 1.1 (ECO, s05) | Source |
-|---|---|---|---|---|
-| core clock | 931 ps | setup met at SS, TT and FF in func and shift modes | the same | sign-off, slack 42 of 42 |
-| setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (worst, func at SS, `tx_req[1]`) | +22.3 ps (func at SS) | sign-off |
-| hold slack, 8 ps uncertainty | >= 0 | +17.5 ps (worst, FF in both modes) | +17.5 ps (FF in both modes) | sign-off |
-| power, workload | none | 112.9 mW (71.5 mW in the SRAMs, an estimate) | 113.0 mW | sign-off |
-| static IR drop per rail | <= 2.5% | 1.09% (7.7 mV) on the worst rail | 1.09% (7.7 mV) | sign-off |
-| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7 ps, reg_clk 144.9 ps, scan_clk 337.5 ps at SS; 176.8, 77.1 and 196.1 ps at FF | 317.0, 144.9 and 337.9 ps at SS; 177.9, 77.1 and 197.3 ps at FF | `make targets`, `make eco-targets` |
-| skew, unscheduled sinks | <= 80 ps | core_clk 32.4 ps, reg_clk 3.3 ps, scan_clk 32.4 ps at SS; 19.9, 2.9 and 32.5 ps at FF | 32.6, 3.3 and 32.6 ps at SS; 21.0, 2.9 and 33.7 ps at FF | `make targets`, `make eco-targets` |
-| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); crossbar register and transmit port registers within -9.8 to +14.2 ps (plan 0) | SRAM clocks the same; the other groups within -10.0 to +14.2 ps | `make targets`, [skew schedule](doc/skew_schedule.rst) |
-| hold buffers | < 8% of standard-cell area | 4.49% (6,443 cells, 558.0 um2) | 4.54% (6,543 cells, 565.4 um2) | `make targets`, [hold buffers](doc/hold_buffers.rst) |
-| SLVT instances | <= 25% | 0% | 0% | `make targets` |
-| starting utilization | 54% | 54.09% (58.60% routed) | 54.09% (58.68% routed) | `make targets` |
-| die area | <= 26,470 um2 | 26,469.5 um2 (205.956 x 128.520 um, 1.60:1) | the same (outline frozen) | sign-off goals, `make check` |
-| size | about 50,000 cells (limit 100,000) | 65,142 synthesized, 77,307 after layout at RX_LANES = 12 | 64,881 synthesized, 77,486 after the ECO (240 cells added, 61 removed, none moved or resized) | synthesis, sign-off |
-| throughput, all lanes at 12.5 Gb/s | >= 138.0 Gb/s | 138.79 Gb/s | 138.79 Gb/s | bench workload, sign-off goals |
-| row latency | <= 8 cycles | 3 in the workload; the assertion holds on every row of every run | 3 | bench |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | 99.7%, 99.3% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20; 28 of 30 with the bench of release 1.1 (s05) | 28 of 30, 19 of 20 | sign-off |
-| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | pass, 0 | sign-off |
-| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches; shift simulation passes through every chain | 15 chains of 939 flops and one of 938, 7 lockup latches; shift simulation passes | `make check`, `make scan-sim`, `make eco-scan-sim` |
-| hand-off views | read back | every port of the func and shift models at SS and FF within 0.8 ps of the block (run v02, s05) | within 0.8 ps | `make views-check`, `make eco-views-check` |
+| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (t02) | Source |
+|---|---|---|---|---|---|
+| core clock | 931 ps | met at SS, TT and FF in func and shift | the same | the same | sign-off, slack 42 of 42 |
+| setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (func SS, `tx_req[1]`) | +22.3 ps | +50.6 ps (func SS) | sign-off |
+| hold slack, 8 ps uncertainty | >= 0 | +17.5 ps (FF, both modes) | +17.5 ps | +4.5 ps (shift FF, a receive input); +7.2 ps in func at FF | sign-off |
+| standard-cell area | release 1.2: <= 12,070 um2 | 12,427.9 um2 | 12,449.2 um2 | 10,619.6 um2 | sign-off goal `cell_area_um2` |
+| power, workload | release 1.2: <= 110.9 mW | 112.90 mW (71.5 mW in the SRAMs, an estimate) | 112.96 mW | 109.19 mW | sign-off goal `power_mw` |
+| hold buffers | < 8% of standard-cell area; release 1.2: < 3.0% | 4.49% (6,443 cells) | 4.54% (6,543 cells) | 0.79% (919 cells, 84.1 um2) | `make targets`, [hold buffers](doc/hold_buffers.rst) |
+| static IR drop per rail | <= 2.5% | 1.09% | 1.09% | 1.10% | sign-off |
+| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7, reg_clk 144.9, scan_clk 337.5 ps at SS | 317.0, 144.9, 337.9 ps | 296.7, 154.3, 307.9 ps at SS (flow timer, run t02) | `make targets` |
+| skew, unscheduled sinks | <= 80 ps | 32.4, 3.3, 32.4 ps at SS | 32.6, 3.3, 32.6 ps | 22.7, 4.5, 22.7 ps at SS (flow timer, run t02) | `make targets` |
+| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); other groups -9.8 to +14.2 ps (plan 0) | SRAM clocks the same; others -10.0 to +14.2 ps | SRAM clocks -64.5 to -56.8 ps at SS, -38.2 to -30.8 ps at FF; others -5.1 to +15.0 ps | `make targets`, [skew schedule](doc/skew_schedule.rst) |
+| SLVT instances | <= 25% | 0% | 0% | 0% | `make targets` |
+| starting utilization | 54% | 54.09% | 54.09% | 48.89% in the outline sized at 54% for the RTL-freeze netlist (recorded) | `make check`, `make targets` |
+| die area | <= 26,470 um2 | 26,469.5 um2 (205.956 x 128.520 um, 1.60:1) | the same | the same (outline, pins and pin order frozen) | sign-off goals and `frozen` |
+| size | about 50,000 cells (limit 100,000) | 65,142 synthesized, 77,307 after layout | 64,881 synthesized, 77,486 after the ECO | 62,669 synthesized, 69,844 after layout | synthesis, sign-off |
+| throughput, all lanes at 12.5 Gb/s | >= 138.0 Gb/s | 138.79 Gb/s | 138.79 Gb/s | 138.79 Gb/s | bench workload, sign-off goals |
+| row latency | <= 8 cycles | 3 | 3 | 3 | bench |
+| coverage | 90% lines and branches | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (28 of 30 with the bench of release 1.1) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
+| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | pass, 0 | pass, 0 | sign-off |
+| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches | 15 of 939 and one of 938, 7 lockup latches | 16 chains of 938 or 939 flops, 5 lockup latches | `make check`, `make scan-sim` |
+| hand-off views | read back | within 0.8 ps of the block (runs v02, s05) | within 0.8 ps | see run s06 | `make views-check` |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
 timing view and are estimates, as are the SRAM power and the IR drop.
 
+## How release 1.2 saves area and power
+
+The census of release 1.1 (run m01) found the cost in the logic, the
+registers' clock pins and the hold buffers, and each was taken at its cause:
+
+* Synthesis and layout may use the fractional-drive cells, which the
+  platform bars by default. The router reached all of them (run t01), and
+  the logic fell from 8.4 to 5.2 mW.
+* 2,915 hold buffers of release 1.1 sat on scan hops, because func mode
+  times the scan flop's SI pin through a check without a condition. A
+  func-mode hold exception on the SI pins (`constraints/kufstein_gbx_scan.sdc`)
+  removes that check, and `make scan-enable-check` proves that `scan_en` = 0
+  holds every SE pin low (run m02).
+* The layout tool's hold repair also padded ends that met their margin.
+  Release 1.2 repairs only the ends that miss.
+* The flow's hold timing differed from sign-off's through its extraction and
+  through timing both corners in one session (run m03). Release 1.2 extracts
+  as sign-off does, repairs one corner a session and keeps 3 ps after routing.
+* Cells on paths with slack are sized down for power at global route.
+
+Clock gating of register enables took power to 99.8 mW on a trial, but its
+tree missed the insertion-delay target (374 ps at SS) and the skew schedule,
+so release 1.2 goes without it (run t01).
+
 ## Open items and known weaknesses
 
-Nothing is open in `signoff/pending`. These points were noticed and left as
-they are:
+Nothing is open in `signoff/pending`. These points are open or were noticed
+and left as they are:
 
-* DRC runs on the sign-off command's sample of 55 of the die's 273 windows,
-  of which 2 lie on the SRAM row.
-* The router reaches the SRAM pins on a run-time copy of the SRAM abstract
-  and then routes again against the kit's abstract. The M3 keep-out along
-  each pin column (`runs/d13.rst`) closed the last markers; the ECO stage
-  reroutes any net that is still marked, which did not close a marker when
-  it was tried without the keep-out.
-* The ECO stage inserts about 1,900 hold buffers to lift hold from about
-  11 ps to 15 ps at FF, and the worst setup path is a `tx_req` input that
-  still carries hold buffers from the repairs before routing.
-* Three mutants of the sign-off draw survive (10, 15 and 95). The testbench
-  README gives, for each, the argument that no run which keeps the ports'
-  rules can show it; these are arguments, not proofs by a tool. Mutant 95
-  rests on the row-latency bound, which the read pointer's assertion checks
-  in every run.
-* The ECO adds 100 hold buffers, all on the scan links into and out of the
-  new registers, and places a few new scan flops up to 79 um from their
-  place in a chain, because only the shortest chains took them.
-* The worst data slew after the ECO is on a new gate (`eco_cell_16/B1`,
-  296 ps against the 320 ps limit).
-* The ECO's views are built by the release's rules on the ECO's build
-  folder, which makes print warnings about overridden recipes.
+* Release 1.2 has no release runs yet (`signoff run --release` on the three
+  configurations, in a clone that sees the lock), and so no release commit.
+  The further DRC draws (`--only drc --seed N` on the release 1.2 layout),
+  which the release asks for, have not been run either, so DRC has still
+  only seen the command's own sample of 55 of the die's 273 windows.
+* Release 1.2's worst hold slack is +4.5 ps, on receive inputs in shift mode
+  at FF, against +17.5 ps in release 1.1, because hold is now mended to 3 ps
+  on sign-off's own timing rather than padded to 15 ps.
+* Release 1.2 starts at 48.89% utilization, not 54%, because the recovery
+  lays a smaller netlist into the outline frozen at RTL freeze. The floorplan
+  and targets checks record the figure for release 1.2 instead of bounding it.
+* Three mutants of the sign-off draw survive (10, 15 and 95), on written
+  arguments in the testbench README. A second draw (`--seed 2`) caught only
+  24 of 30 and 17 of 20, and several of its survivors sit in the receive
+  lane's lock logic (`sync_count`, `locked_next`), which is thinly tested.
+  The bench is locked for release 1.2.
+* The picture of the release 1.1 ECO (`doc/images/eco_lane_lock_lost.png`)
+  marks the ECO's cells, but the picture tool leaves the standard cells out
+  once the markers are drawn.
+* Inherited from release 1.1: its ECO's 100 hold buffers sit on scan links,
+  and the worst data slew after it is 296 ps against 320 ps on a new gate.
+* Inherited from release 1.0: the router reaches the SRAM pins on a run-time
+  copy of the SRAM abstract, and the extra M9 rectangles remain.
 
 The design review table is `doc/design_review.rst`.
 
@@ -106,11 +133,11 @@ The design review table is `doc/design_review.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM simulation model |
 | `tb/` | the self-checking top-level testbench and its README |
 | `model/` | the Python reference model, the cycle model and two Murphi models |
-| `constraints/` | the SDC of both modes |
+| `constraints/` | the SDC of both modes, and release 1.2's func-mode hold exception on the scan inputs |
 | `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing, ECO) |
 | `scripts/` | the project's own checks (floorplan and scan targets, PHY pin orders, clock and area targets, scan shift, views read-back) and the generators of the document tables and pictures |
 | `tests/` | test inputs that the project writes (`cases/`) and small benches of the own checks |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the specification's limits, the own targets and the pending list |
 | `doc/` | the specification, interface, integration notes, design review, and the generated skew schedule, hold-buffer and PHY pin-order tables |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
@@ -118,17 +145,25 @@ The design review table is `doc/design_review.rst`.
 ## Building
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator,
-Python 3.11 with pytest, and the synthesis, layout, simulation and
-equivalence tools listed in [tools/README.rst](tools/README.rst). Build
-output goes to `build/`.
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD's
+`openroad` (extraction of release 1.2 and the pictures), Verilator, Python
+3.11 with pytest, and the synthesis, layout, simulation and equivalence tools
+listed in [tools/README.rst](tools/README.rst). Build output goes to
+`build/`.
+
+The layout targets build release 1.2 in `build/kufstein_gbx_1_2/`. With
+`RELEASE=1.0` they build release 1.0 in `build/kufstein_gbx/`, on which the
+release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: model tests, lock, design and bench checks, the ECO's bench on its patched sources, placement, floorplan check, equivalence, early sign-off and the four-state simulation |
+| `make test` | the test command of CI: model tests, lock, design and bench checks, the ECO's bench on its patched sources, the placement of release 1.2, floorplan check, scan enable proof and its bad inputs, equivalence, early sign-off and the four-state simulation |
 | `make place` | synthesis, floorplan and placement |
-| `make cts`, `make route`, `make eco`, `make gds` | the later layout stages: clock tree, routing, the ECO stage on the routed database, and the final database with its GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | the later layout stages: clock tree, routing, the repair stage on the routed database, and the final database with its GDS |
 | `make check` | the floorplan, scan and PHY pin-order check of the placed (and, once built, the final) DEF |
+| `make scan-enable-check`, `make scan-enable-check-bad` | the proof that `scan_en` holds every SE pin low in func mode, on which the scan-input hold exception rests, and the same check on four bad inputs, which must fail |
+| `make hold-compare` | the flow's hold slack at FF, end by end, against a sign-off run's |
+| `make census` | area and power by class of cell and the hold buffers by stage and load, of a routed release |
 | `make image` | the layout pictures in `doc/images/` (needs OpenROAD's `openroad` and Python only) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI, part of `make signoff`) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
@@ -138,15 +173,15 @@ output goes to `build/`.
 | `make eco-source`, `make eco-synth` | the sources of release 1.1, patched from `eco/lane_lock_lost/` in the ECO's build folder, and their synthesis |
 | `make eco-lane-lock-lost` | the ECO on the routed release 1.0 database: patch, placement of the new cells, routing of the touched nets, repair and GDS |
 | `make eco-check`, `make eco-scan-sim`, `make eco-targets`, `make eco-xcheck`, `make eco-views`, `make eco-views-check` | the own checks and the hand-off views of the ECO |
-| `make signoff` | release 1.0 from a clean checkout to GDS and its views, the ECO on it, the whole sign-off (with `--record`) and the own checks of both, and the Murphi models; about 2 h 20 min on 15 cores |
+| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0, the whole sign-off of all three (with `--record`), each with its own checks and the Murphi models beside it |
 
-The final routed database is
-`build/kufstein_gbx/orfs/results/asap7/kufstein_gbx/base/6_final.odb`, with
-its SPEF beside it and its DEF, GDS, netlist and SDC as
-`build/kufstein_gbx/final.*`. `make views` writes the hand-off views to
-`build/kufstein_gbx/views/`: `kufstein_gbx.gds`, `kufstein_gbx.lef`,
+The final routed database of release 1.2 is
+`build/kufstein_gbx_1_2/orfs/results/asap7/kufstein_gbx/base/6_final.odb`,
+with its SPEF beside it and its DEF, GDS, netlist and SDC as
+`build/kufstein_gbx_1_2/final.*`. `make views` writes the hand-off views to
+`build/kufstein_gbx_1_2/views/`: `kufstein_gbx.gds`, `kufstein_gbx.lef`,
 `kufstein_gbx_func_SS.lib`, `kufstein_gbx_func_FF.lib`,
 `kufstein_gbx_shift_SS.lib`, `kufstein_gbx_shift_FF.lib`, `kufstein_gbx.v`,
 `kufstein_gbx.spef`, `kufstein_gbx_func.sdc` and `kufstein_gbx_shift.sdc`.
-None of them is committed. The ECO writes the same files of release 1.1 to
-`build/kufstein_gbx_lane_lock_lost/` (`final.*` and `views/`).
+None of them is committed. Releases 1.0 and 1.1 write the same files to
+`build/kufstein_gbx/` and `build/kufstein_gbx_lane_lock_lost/`.
