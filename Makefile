@@ -416,6 +416,9 @@ signoff:
 	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_2.log; status=1; }; \
 	exit $$status
 	@status=0; \
+	echo "== release 1.2 abstract against release 1.0's"; \
+	cmp $(BUILD_1_0)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).lef && echo "the abstract LEFs are equal" \
+	  || { echo "== release 1.2's abstract LEF differs from release 1.0's"; status=1; }; \
 	echo "== release DEFs"; \
 	echo "$(RELEASE_DEF_SHA256)  $(BUILD_1_0)/final.def" | sha256sum --check || { echo "== release 1.0 DEF differs from run s03's"; status=1; }; \
 	echo "$(ECO_DEF_SHA256)  $(ECO_BUILD)/final.def" | sha256sum --check || { echo "== release 1.1 DEF differs from run s05's"; status=1; }; \
