@@ -52,8 +52,8 @@ s05 and s06 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte.
 | power, workload | release 1.2: <= 110.9 mW | 112.90 mW (71.5 mW in the SRAMs, an estimate) | 112.96 mW | 109.19 mW | sign-off goal `power_mw` |
 | hold buffers | < 8% of standard-cell area; release 1.2: < 3.0% | 4.49% (6,443 cells) | 4.54% (6,543 cells) | 0.79% (919 cells, 84.1 um2) | `make targets`, [hold buffers](doc/hold_buffers.rst) |
 | static IR drop per rail | <= 2.5% | 1.09% | 1.09% | 1.10% | sign-off |
-| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7, reg_clk 144.9, scan_clk 337.5 ps at SS | 317.0, 144.9, 337.9 ps | 296.7, 154.3, 307.9 ps at SS (flow timer, run t02) | `make targets` |
-| skew, unscheduled sinks | <= 80 ps | 32.4, 3.3, 32.4 ps at SS | 32.6, 3.3, 32.6 ps | 22.7, 4.5, 22.7 ps at SS (flow timer, run t02) | `make targets` |
+| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7, reg_clk 144.9, scan_clk 337.5 ps at SS | 317.0, 144.9, 337.9 ps | 304.8, 157.7, 317.1 ps at SS; 176.3, 83.6, 190.3 ps at FF | `make targets` |
+| skew, unscheduled sinks | <= 80 ps | 32.4, 3.3, 32.4 ps at SS | 32.6, 3.3, 32.6 ps | 21.7, 4.9, 21.7 ps at SS; 20.6, 3.6, 33.4 ps at FF | `make targets` |
 | scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); other groups -9.8 to +14.2 ps (plan 0) | SRAM clocks the same; others -10.0 to +14.2 ps | SRAM clocks -64.5 to -56.8 ps at SS, -38.2 to -30.8 ps at FF; others -5.1 to +15.0 ps | `make targets`, [skew schedule](doc/skew_schedule.rst) |
 | SLVT instances | <= 25% | 0% | 0% | 0% | `make targets` |
 | starting utilization | 54% | 54.09% | 54.09% | 48.89% in the outline sized at 54% for the RTL-freeze netlist (recorded) | `make check`, `make targets` |
