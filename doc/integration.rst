@@ -609,3 +609,49 @@ chain lengths and order (``build/kufstein_gbx_lane_lock_lost/scan_chains.rpt``).
 The port timing of the ECO's models agrees with the routed ECO within 0.8 ps
 (``make eco-views-check``). The figures of the ECO are recorded in
 ``runs/e02.rst``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the release 1.1 function. Its ports, pins,
+pin order and outline are those of release 1.1, and its abstract LEF is
+byte for byte that of release 1.0, so a chip floorplan needs no change. The
+register map is release 1.1's. Everything else that the chip reads from the
+block is new and must be taken from release 1.2's own views, which
+``make views`` writes to ``build/kufstein_gbx_1_2/views/`` under the names of
+the Views section. Do not mix them with the views of an earlier release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (run t02)
+   * - mean ``core_clk`` arrival, SS and FF
+     - 286.3 and 159.7 ps
+     - 279.9 and 158.2 ps
+   * - mean ``reg_clk`` arrival, SS and FF
+     - 139.6 and 74.1 ps
+     - 153.8 and 81.4 ps
+   * - mean ``scan_clk`` arrival, SS and FF
+     - 306.0 and 178.4 ps
+     - 291.1 and 171.6 ps
+   * - power at the workload
+     - 112.96 mW
+     - 109.19 mW, of which the SRAM row draws 71.5 mW
+   * - static IR drop on the worst rail
+     - 1.09%
+     - 1.10% (7.7 mV)
+   * - scan chains
+     - 15 of 939 flops and one of 938, 7 lockup latches
+     - 16 of 938 or 939 flops, 5 lockup latches
+
+The arrivals are the flow's report on the extracted final database, counted
+from the clock pin, as in the sections above; the PHY registers' clocks must
+follow them as those sections say. Hold at the block's inputs is now mended
+to what sign-off needs and not padded: in shift mode at FF the worst receive
+input meets hold by 4.5 ps, so a chip that drives ``rx_word`` in shift mode
+must hold each bit at least as long after ``scan_clk`` as the shift-mode
+timing model states. The scan chains are stitched anew, so a chip test
+program must take their order and lengths from
+``build/kufstein_gbx_1_2/orfs/reports/asap7/kufstein_gbx/base/scan_chains.rpt``.
