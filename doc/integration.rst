@@ -625,7 +625,7 @@ the Views section. Do not mix them with the views of an earlier release.
    :header-rows: 1
 
    * - Figure
-     - Release 1.1
+     - Releases 1.0 and 1.1
      - Release 1.2 (run t02)
    * - mean ``core_clk`` arrival, SS and FF
      - 286.3 and 159.7 ps
@@ -637,13 +637,13 @@ the Views section. Do not mix them with the views of an earlier release.
      - 306.0 and 178.4 ps
      - 291.1 and 171.6 ps
    * - power at the workload
-     - 112.96 mW
+     - 112.90 and 112.96 mW
      - 109.19 mW, of which the SRAM row draws 71.5 mW
    * - static IR drop on the worst rail
      - 1.09%
      - 1.10% (7.7 mV)
    * - scan chains
-     - 15 of 939 flops and one of 938, 7 lockup latches
+     - 937 or 938 flops (1.0), 939 or 938 (1.1), 7 lockup latches
      - 16 of 938 or 939 flops, 5 lockup latches
 
 The arrivals are the flow's report on the extracted final database, counted
