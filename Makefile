@@ -632,6 +632,12 @@ hold-compare: scripts/hold_compare.tcl scripts/hold_compare.py
 	  python3 scripts/hold_compare.py $(HOLD_COMPARE_DIR)/$$mode.tsv $(HOLD_COMPARE_SIGNOFF)/timing/$$mode/FF/sta.tsv || exit 1; \
 	done
 
+# distinct DRC windows of several sign-off draws (--only drc --seed N), with
+# their judged markers; DRC_RUNS names the draws' output folders
+drc-windows: scripts/drc_windows.py
+	@test -n "$(DRC_RUNS)" || { echo "drc-windows: DRC_RUNS names no sign-off output folder"; exit 1; }
+	python3 scripts/drc_windows.py $(DRC_RUNS)
+
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.
 check: $(BUILD)/place.done
@@ -858,4 +864,4 @@ FORCE:
 .PHONY: layouts-1.0 layouts-1.2 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
-	scan-enable-check scan-enable-check-bad census hold-compare FORCE
+	scan-enable-check scan-enable-check-bad census hold-compare drc-windows FORCE
