@@ -489,7 +489,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 ECO_WORK := $(ECO_BUILD)/orfs
 ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD_1_0) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
+	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD_1_0) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS) HOLD_REPAIR_ARGS=
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 ECO_PATCH := $(ECO_BUILD)/patch.tsv
