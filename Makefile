@@ -228,7 +228,7 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	  || { tail -5 $(BUILD)/route_extract.log; exit 1; }
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	for mode in func shift; do for corners in $(ECO_SESSIONS); do \
-	  session=$$mode$(if $(filter 1.2,$(RELEASE)),_$$corners); \
+	  session=$${mode}$(if $(filter 1.2,$(RELEASE)),_$${corners}); \
 	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$session.spef,$(BUILD)/eco_extract_$$session.log) || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$session \
 	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2,$(RELEASE)),CORNERS=$$corners) || exit 1; \
