@@ -113,9 +113,10 @@ and left as they are:
   and targets checks record the figure for release 1.2 instead of bounding it.
 * Three mutants of the sign-off draw survive (10, 15 and 95), on written
   arguments in the testbench README. A second draw (`--seed 2`) caught only
-  24 of 30 and 17 of 20, and several of its survivors sit in the receive
-  lane's lock logic (`sync_count`, `locked_next`), which is thinly tested.
-  The bench is locked for release 1.2.
+  24 of 30 and 16 of 20, and six of its ten survivors sit in the receive
+  lane's lock and scrambler-state logic (`sync_count`, `locked_next`,
+  `lose_state`), which is thinly tested. The bench is locked for release
+  1.2.
 * The picture of the release 1.1 ECO (`doc/images/eco_lane_lock_lost.png`)
   marks the ECO's cells, but the picture tool leaves the standard cells out
   once the markers are drawn.
