@@ -108,6 +108,10 @@ and left as they are:
 * Release 1.2's worst hold slack is +4.5 ps, on receive inputs in shift mode
   at FF, against +17.5 ps in release 1.1, because hold is now mended to 3 ps
   on sign-off's own timing rather than padded to 15 ps.
+* Of the recovery candidates, three were not tried for release 1.2: removing
+  repair buffers that routing left without a purpose, smaller or slower clock
+  buffers, and power recovery after routing. Sizing for power ran at global
+  route only.
 * Release 1.2 starts at 48.89% utilization, not 54%, because the recovery
   lays a smaller netlist into the outline frozen at RTL freeze. The floorplan
   and targets checks record the figure for release 1.2 instead of bounding it.
