@@ -48,3 +48,4 @@ m03,2026-12-21,56d5279,hold timing of the flow against sign-off (1.0 and 1.1 lay
 t01a,2026-12-21,b7f8a96,final (release 1.2 trial without clock gates),41.4,0.0,9.7,n/a,0,10687.9,71185,fractional-drive cells free; power 109.17 mW at sign-off's power check; hold buffers 1.57%; see t01.rst
 t01b,2026-12-21,b7f8a96,final (release 1.2 trial with clock gates),8.6,0.0,10.9,n/a,0,10565.6,68435,1657 inferred clock gates; power 99.81 mW; core_clk insertion 374 ps at SS against 350 and offsets off plan; see t01.rst
 t02,2026-12-21,79010cd,sign-off (release 1.2 layout),50.6,0.0,4.5,n/a,0,10619.6,69844,29 of 30 checks passed and record had no row yet; power 109.19 mW; hold buffers 0.79%; see t02.rst
+w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,,,n/a,0,,,six further draws all pass with no judged marker; 178 distinct windows of 273 with the sign-off's own draw; see w01.rst
