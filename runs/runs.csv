@@ -49,3 +49,4 @@ t01a,2026-12-21,b7f8a96,final (release 1.2 trial without clock gates),41.4,0.0,9
 t01b,2026-12-21,b7f8a96,final (release 1.2 trial with clock gates),8.6,0.0,10.9,n/a,0,10565.6,68435,1657 inferred clock gates; power 99.81 mW; core_clk insertion 374 ps at SS against 350 and offsets off plan; see t01.rst
 t02,2026-12-21,79010cd,sign-off (release 1.2 layout),50.6,0.0,4.5,n/a,0,10619.6,69844,29 of 30 checks passed and record had no row yet; power 109.19 mW; hold buffers 0.79%; see t02.rst
 w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,,,n/a,0,,,six further draws all pass with no judged marker; 178 distinct windows of 273 with the sign-off's own draw; see w01.rst
+s06,2026-12-21,e1326c0,make signoff (releases 1.0 and 1.1 rebuilt and release 1.2; clean clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29) with DEFs equal to s03 and s05 and for 1.2 (29) with both goals met; every own check and the Murphi models passed; see s06.rst

@@ -15,6 +15,22 @@ kufstein_gbx,setup_slack_ns,0.020056
 kufstein_gbx,synth_cells,65134
 kufstein_gbx,timed_endpoints,62479
 kufstein_gbx,wire_length_um,466257
+kufstein_gbx_1_2,bench_cycles,20761
+kufstein_gbx_1_2,bench_row_latency_max,3
+kufstein_gbx_1_2,bench_throughput_gbps,138.79
+kufstein_gbx_1_2,cell_area_um2,10619.6
+kufstein_gbx_1_2,core_area_um2,25043.2
+kufstein_gbx_1_2,die_area_um2,26469.5
+kufstein_gbx_1_2,excepted_endpoints,15199
+kufstein_gbx_1_2,exceptions,25
+kufstein_gbx_1_2,hold_slack_ns,0.00446
+kufstein_gbx_1_2,max_delays_ns,10.931
+kufstein_gbx_1_2,period_ns,0.931
+kufstein_gbx_1_2,power_mw,109.192
+kufstein_gbx_1_2,setup_slack_ns,0.050579
+kufstein_gbx_1_2,synth_cells,62669
+kufstein_gbx_1_2,timed_endpoints,62571
+kufstein_gbx_1_2,wire_length_um,446734
 kufstein_gbx_lane_lock_lost,bench_cycles,20761
 kufstein_gbx_lane_lock_lost,bench_row_latency_max,3
 kufstein_gbx_lane_lock_lost,bench_throughput_gbps,138.79
