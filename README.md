@@ -11,19 +11,21 @@ port on `reg_clk` and sixteen scan chains on `scan_clk`.
 ![routed layout of release 1.2](doc/images/routed.png)
 
 Release 1.2, routed: 205.956 x 128.520 um, with the eight SRAMs across the
-middle and the clock wires drawn (run t02).
+middle and the clock wires drawn (run t02, the layout that run s06 rebuilt).
 
-**Status: release 1.2 is built and its sign-off passes every check, but it
-is not released yet.** Release 1.2 is a new layout of the release 1.1
-function, in the same outline, pins and pin order, with 14.7% less
-standard-cell area, 3.3% less power and one seventh of the hold buffers.
-Its first sign-off (run t02) passed 29 of its 30 checks; the thirtieth,
-`record`, needs the row that a `make signoff` with `--record` writes. Run
-s06, one `make signoff` from a clean clone that sees the lock, rebuilds
-releases 1.0 and 1.1 and builds 1.2 (see below for its result). The release
-runs (`signoff run --release` on all three configurations) have not been
-made, so 1.2 has no release commit yet. Releases 1.0 and 1.1 stay signed off.
-`signoff/pending` is empty.
+**Status: release 1.2 is signed off, and not yet released.** Release 1.2 is
+a new layout of the release 1.1 function, in the same outline, pins and pin
+order, with 14.7% less standard-cell area, 3.3% less power and one seventh
+of the hold buffers. One `make signoff` from a clean clone that sees the
+lock (run s06, commit `e1326c0`) rebuilt the release 1.0 and 1.1 DEFs byte
+for byte, built release 1.2, and ended with SIGNOFF PASS for all three
+sign-off configurations (28, 29 and 29 checks, `lock` passing in each). Every
+own check of the three releases and the Murphi models passed, and six further
+DRC draws on the release 1.2 layout found no marker (run w01). The release
+runs (`signoff run --release` on the three configurations) have not been
+made, so release 1.2 has no release commit yet; releases 1.0 and 1.1 stay
+released. `signoff/pending` is empty. The records are `runs/s06.rst`,
+`runs/t02.rst` and `runs/w01.rst`.
 
 ## Releases
 
@@ -33,17 +35,19 @@ A release is named by its commit; the repository carries no tags.
 |---|---|---|---|
 | 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`) | first release |
 | 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`) | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
-| 1.2 | not released | sign-off run t02 (every check but `record`) and `make signoff` run s06 (`runs/t02.rst`, `runs/s06.rst`); the release runs are open | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`) |
+| 1.2 | not released | `make signoff` run s06 (clean clone of `e1326c0`, beside the lock) and the DRC draws of run w01 (`runs/s06.rst`, `runs/w01.rst`); the release runs are open | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`, `runs/t02.rst`) |
 
 ## Targets and results
 
-The release 1.2 figures come from run t02: the layout of commit `79010cd`
-and `signoff run signoff/kufstein_gbx_1_2.toml` on it. The release 1.0
+The release 1.2 figures come from run s06 (`make signoff` in a clean clone
+of `e1326c0`), whose release 1.2 layout and sign-off figures equal those of
+run t02 (the layout of commit `79010cd`); the own checks' figures were read
+on that layout. The release 1.0
 figures come from run s03 (`make signoff` in a fresh clone of `7d40029`), and
 those of release 1.1 from the ECO part of run s05 (commit `e42fadc`). Runs
 s05 and s06 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte.
 
-| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (t02) | Source |
+| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Source |
 |---|---|---|---|---|---|
 | core clock | 931 ps | met at SS, TT and FF in func and shift | the same | the same | sign-off, slack 42 of 42 |
 | setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (func SS, `tx_req[1]`) | +22.3 ps | +50.6 ps (func SS) | sign-off |
@@ -65,7 +69,7 @@ s05 and s06 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte.
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (28 of 30 with the bench of release 1.1) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | pass, 0 | pass, 0 | sign-off |
 | scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches | 15 of 939 and one of 938, 7 lockup latches | 16 chains of 938 or 939 flops, 5 lockup latches | `make check`, `make scan-sim` |
-| hand-off views | read back | within 0.8 ps of the block (runs v02, s05) | within 0.8 ps | see run s06 | `make views-check` |
+| hand-off views | read back | within 0.8 ps of the block (runs v02, s05) | within 0.8 ps | within 1.1 ps; abstract LEF equal to release 1.0's | `make views-check`, `cmp` (run s06) |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
@@ -102,9 +106,8 @@ and left as they are:
 
 * Release 1.2 has no release runs yet (`signoff run --release` on the three
   configurations, in a clone that sees the lock), and so no release commit.
-  The further DRC draws (`--only drc --seed N` on the release 1.2 layout),
-  which the release asks for, have not been run either, so DRC has still
-  only seen the command's own sample of 55 of the die's 273 windows.
+* DRC has seen 178 of the die's 273 windows of the release 1.2 layout in
+  seven draws (run w01); 95 windows were in no draw.
 * Release 1.2's worst hold slack is +4.5 ps, on receive inputs in shift mode
   at FF, against +17.5 ps in release 1.1, because hold is now mended to 3 ps
   on sign-off's own timing rather than padded to 15 ps.
