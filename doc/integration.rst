@@ -626,7 +626,7 @@ the Views section. Do not mix them with the views of an earlier release.
 
    * - Figure
      - Releases 1.0 and 1.1
-     - Release 1.2 (run t02)
+     - Release 1.2 (runs t02 and s06)
    * - mean ``core_clk`` arrival, SS and FF
      - 286.3 and 159.7 ps
      - 279.9 and 158.2 ps
