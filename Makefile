@@ -793,11 +793,11 @@ ECO_IMAGE_DIR := $(CURDIR)/build/images
 
 doc/images/eco_lane_lock_lost.png: $(ECO_BUILD)/gds.done flow/image.tcl scripts/eco_cells.py scripts/png_palette.py
 	@mkdir -p $(@D) $(ECO_IMAGE_DIR)
-	python3 scripts/eco_cells.py $(BUILD)/final.def $(ECO_BUILD)/final.def --output $(ECO_IMAGE_DIR)/eco_added_cells.txt
-	DEF=$(ECO_BUILD)/final.def IMAGE=$(ECO_IMAGE_DIR)/eco_lane_lock_lost.png IMAGE_WIDTH=800 \
+	python3 scripts/eco_cells.py $(BUILD_1_0)/final.def $(ECO_BUILD)/final.def --output $(ECO_IMAGE_DIR)/eco_added_cells.txt
+	DEF=$(ECO_BUILD)/final.def IMAGE=$(ECO_IMAGE_DIR)/eco_marks.png IMAGE_BASE=$(ECO_IMAGE_DIR)/eco_cells.png IMAGE_WIDTH=800 \
 	  IMAGE_HIGHLIGHT=$(ECO_IMAGE_DIR)/eco_added_cells.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
-	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/eco_lane_lock_lost.png $@
+	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/eco_cells.png $@ --marks $(ECO_IMAGE_DIR)/eco_marks.png
 
 image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png
 

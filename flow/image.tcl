@@ -23,8 +23,24 @@ if {$clock_wires} {
 # Cells named in IMAGE_HIGHLIGHT are marked by a square on M9, which is far
 # larger than the cell, because a cell is about one pixel wide at 800 pixels
 # and the highlight commands need the interactive window. The squares are
-# obstructions of the picture's own copy of the design.
+# obstructions of the picture's own copy of the design. In the default
+# framing, one square 3 um from the die's right edge made the picture tool
+# leave out every standard cell; framed on the die, the cells are drawn. The
+# cells alone go first into IMAGE_BASE and the squares then into IMAGE, both
+# framed on the die, and scripts/png_palette.py --marks paints the squares of
+# the second over the first in one bright colour, since M9's green is dim on
+# the grey cells.
+set frame {}
 if {$marked} {
+  set die [[ord::get_db_block] getDieArea]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set frame [list -area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]]
+  set base_options {}
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend base_options -display_option [list Layers/$layer false]
+  }
+  save_image -width $::env(IMAGE_WIDTH) {*}$frame {*}$base_options $::env(IMAGE_BASE)
   set block [ord::get_db_block]
   set marker_layer [[[ord::get_db] getTech] findLayer M9]
   set half [expr {2 * [$block getDbUnitsPerMicron]}]
@@ -47,4 +63,4 @@ if {$marked} {
     lappend options -display_option [list Nets/$kind false]
   }
 }
-save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
+save_image -width $::env(IMAGE_WIDTH) {*}$frame {*}$options $::env(IMAGE)

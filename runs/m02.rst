@@ -118,3 +118,22 @@ honoured by ``save_image`` outside the interactive window, and ``save_image``
 failed in that window under the offscreen platform. ``placed.png`` and
 ``routed.png`` were not redrawn, but their options are unchanged when
 IMAGE_HIGHLIGHT is unset.
+
+Redrawn with the cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cells went missing for another reason than the count. Drawing subsets
+of the 240 squares, one at a time for the 15 names where the cells first
+vanished, found a single square that does it: the one on ``hold2010``, a
+hold buffer 3 um from the die's right edge. In the picture tool's default
+framing that square alone made it leave out every standard cell, in
+repeated runs. Framed on the die (``save_image -area``), the cells are
+drawn with all 240 squares. ``flow/image.tcl`` now draws the cells alone,
+then the squares, both framed on the die, and ``scripts/png_palette.py
+--marks`` paints the squares of the second picture over the first in one
+bright colour (29,245 pixels); given a picture without squares as its
+markers it stops with an error. ``make doc/images/eco_lane_lock_lost.png``
+redrew the picture from the DEFs of releases 1.0 and 1.1, which it rebuilt
+on the way byte for byte (sha256 ``b732912c...`` and ``ee845fcc...``); the
+rule now takes release 1.0's DEF by its own path rather than that of the
+release that make builds by default.

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Reduce a layout picture to a few colours and write it as a palette PNG."""
+"""Reduce a layout picture to a few colours and write it as a palette PNG.
+
+With --marks, the markers of a second picture of the same framing (drawn
+in M9's green by the layout tool, over the grey cells) are painted over the
+first in one bright colour before the reduction: a pixel is a marker's where
+the two pictures differ and the second is green rather than grey."""
 
 import argparse
 import struct
@@ -8,6 +13,7 @@ import zlib
 from collections import Counter
 
 CHANNELS = {0: 1, 2: 3, 4: 2, 6: 4}
+MARK = bytes([255, 64, 0])
 
 
 def read_png(path):
@@ -95,9 +101,23 @@ def main():
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--colours", type=int, default=16)
+    parser.add_argument("--marks", help="a picture of the same framing whose green pixels that differ from the first are markers")
     args = parser.parse_args()
 
     width, height, pixels = read_png(args.input)
+    if args.marks:
+        marks_width, marks_height, marks = read_png(args.marks)
+        if (marks_width, marks_height) != (width, height):
+            sys.exit(f"png_palette.py: {args.marks} is {marks_width} x {marks_height}, "
+                     f"{args.input} is {width} x {height}")
+        painted = 0
+        for index, (red, green, blue) in enumerate(marks):
+            if marks[index] != pixels[index] and green >= red and green > blue + 24:
+                pixels[index] = MARK
+                painted += 1
+        if painted == 0:
+            sys.exit(f"png_palette.py: {args.marks} has no marker pixel")
+        print(f"png_palette.py: {painted} marker pixels from {args.marks}")
     palette = [colour for colour, _ in Counter(pixels).most_common(args.colours)]
 
     # every other colour takes its nearest palette entry

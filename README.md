@@ -124,9 +124,6 @@ and left as they are:
   lane's lock and scrambler-state logic (`sync_count`, `locked_next`,
   `lose_state`), which is thinly tested. The bench is locked for release
   1.2.
-* The picture of the release 1.1 ECO (`doc/images/eco_lane_lock_lost.png`)
-  marks the ECO's cells, but the picture tool leaves the standard cells out
-  once the markers are drawn.
 * Inherited from release 1.1: its ECO's 100 hold buffers sit on scan links,
   and the worst data slew after it is 296 ps against 320 ps on a new gate.
 * Inherited from release 1.0: the router reaches the SRAM pins on a run-time
