@@ -636,7 +636,7 @@ hold-compare: scripts/hold_compare.tcl scripts/hold_compare.py
 # their judged markers; DRC_RUNS names the draws' output folders
 drc-windows: scripts/drc_windows.py
 	@test -n "$(DRC_RUNS)" || { echo "drc-windows: DRC_RUNS names no sign-off output folder"; exit 1; }
-	python3 scripts/drc_windows.py $(DRC_RUNS)
+	python3 scripts/drc_windows.py --map $(DRC_RUNS)
 
 # checks: floorplan, scan and the PHY pin orders against their tables
 # Both checks run, and either fails the target.

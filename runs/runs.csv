@@ -28,7 +28,7 @@ i01,2026-12-20,bd3ee3d,sign-off (power and ir),,,,n/a,n/a,,,ir on d10 with the 2
 i02,2026-12-20,cb573f1,final,36.8,0.0,7.4,6,0,12295.4,75240,SRAM grid with M5 on every supply stripe and M6 and M7 over the macros; core M5 at 2.7 and M8 at 10.8 um; sign-off ir VDD 1.04% (7.3 mV) VSS 1.10% (7.7 mV); slack (+32.1 and +5.4 ps) electrical grid macros lvs and drc passed; routing passed but for the stale M4 pending row; see i01.rst
 k01,2026-12-20,bd3ee3d,final,42.3,0.0,4.7,11,0,12264.7,74976,baseline from an empty build; scan_clk insertion 318.3 to 347.3 ps at SS in shift mode (360.6 ps latest in the targets check); macro clocks -41.4 to -24.1 ps at FF; sign-off clocks and slack passed (setup +44.5 ps and hold +9.6 ps there); see k01.rst
 k02,2026-12-20,a04dc73,final,37.5,0.0,10.1,7,0,12292.0,75131,scan clock trunk driven by its port buffer; schedule planned at SS and FF; targets check passed in both modes at both corners (scan_clk 317.1 ps at SS); sign-off clocks and slack passed (setup +40.0 ps and hold +9.7 ps there); route stage finished by hand after the pass against the kit's SRAM abstract left 2 M4 spacing violations; see k01.rst
-d12,2026-12-20,2b20586,final (ECO),33.1,0.0,17.7,,0,,,new power grid with the ECO stage; sign-off grid power and ir passed (worst rail 1.10%, 7.7 mV; 112.8 mW)
+d12,2026-12-20,2b20586,final (ECO),33.1,0.0,17.7,,0,,,"new power grid with the ECO stage; sign-off grid power and ir passed (worst rail 1.10%, 7.7 mV; 112.8 mW)"
 d13,2026-12-20,193c562,route,,,,,3,,,clock changes merged; the second router pass left 3 markers at macro 5 pin waddr_in[5] and stopped the flow; see d13.rst
 d13c,2026-12-20,193c562+,route (ECO),,,,,3,,,marked net rerouted from a new global route in the ECO stage: the same 3 markers and a short that stops extraction; see d13.rst
 d13d,2026-12-20,c70d415,final (ECO),11.3,0.0,17.6,,0,12427.9,77307,M3 keep-out 0.5 um along each SRAM pin column; 0 markers after the second pass; setup +11.3 ps on tx_req[1]; see d13.rst
@@ -48,5 +48,6 @@ m03,2026-12-21,56d5279,hold timing of the flow against sign-off (1.0 and 1.1 lay
 t01a,2026-12-21,b7f8a96,final (release 1.2 trial without clock gates),41.4,0.0,9.7,n/a,0,10687.9,71185,fractional-drive cells free; power 109.17 mW at sign-off's power check; hold buffers 1.57%; see t01.rst
 t01b,2026-12-21,b7f8a96,final (release 1.2 trial with clock gates),8.6,0.0,10.9,n/a,0,10565.6,68435,1657 inferred clock gates; power 99.81 mW; core_clk insertion 374 ps at SS against 350 and offsets off plan; see t01.rst
 t02,2026-12-21,79010cd,sign-off (release 1.2 layout),50.6,0.0,4.5,n/a,0,10619.6,69844,29 of 30 checks passed and record had no row yet; power 109.19 mW; hold buffers 0.79%; see t02.rst
-w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,,,n/a,0,,,six further draws all pass with no judged marker; 178 distinct windows of 273 with the sign-off's own draw; see w01.rst
+w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,,,n/a,0,,,six further draws all pass with no judged marker; 182 distinct windows of 273 with the sign-off's own draw (178 in a first count on a wrong grid); see w01.rst
 s06,2026-12-21,e1326c0,make signoff (releases 1.0 and 1.1 rebuilt and release 1.2; clean clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29) with DEFs equal to s03 and s05 and for 1.2 (29) with both goals met; every own check and the Murphi models passed; see s06.rst
+w01b,2026-12-21,5cb6282,DRC draws with seeds 8 to 13 (release 1.2 layout of s06),,,,n/a,0,,,six more draws pass with no judged marker; 219 distinct windows of 273 in thirteen draws; see w01.rst
