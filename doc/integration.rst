@@ -613,9 +613,10 @@ The port timing of the ECO's models agrees with the routed ECO within 0.8 ps
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of the release 1.1 function. Its ports, pins,
-pin order and outline are those of release 1.1, and its abstract LEF is
-byte for byte that of release 1.0, so a chip floorplan needs no change. The
+Release 1.2 (commit ``5cb6282``) is a new layout of the release 1.1
+function. Its ports, pins, pin order and outline are those of release 1.1,
+and its abstract LEF is byte for byte that of release 1.0, so a chip
+floorplan needs no change. The
 register map is release 1.1's. Everything else that the chip reads from the
 block is new and must be taken from release 1.2's own views, which
 ``make views`` writes to ``build/kufstein_gbx_1_2/views/`` under the names of
@@ -652,6 +653,27 @@ follow them as those sections say. Hold at the block's inputs is now mended
 to what sign-off needs and not padded: in shift mode at FF the worst receive
 input meets hold by 4.5 ps, so a chip that drives ``rx_word`` in shift mode
 must hold each bit at least as long after ``scan_clk`` as the shift-mode
-timing model states. The scan chains are stitched anew, so a chip test
-program must take their order and lengths from
+timing model states. The release run of release 1.2 read these hold
+slacks at FF, by where the path starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - From a port
+     - From a register inside the block
+   * - func
+     - +7.2 ps (``rx_word[585]``)
+     - +22.5 ps (the core reset synchronizer's second stage)
+   * - shift
+     - +4.5 ps (``rx_word[585]``)
+     - +5.6 ps (a scan hop into ``g_tx[5].u_lane.buffer_word[0][6]``)
+
+These are the block's own timing, with its own parasitics and its clock
+arriving at the port. No chip-level timing was run here; a chip that times
+the block flat, with its own clock tree above the block's pins, reads the
+block's inside anew, and the shift-mode margin on scan hops is small.
+
+The scan chains are stitched anew, so a chip test program must take their
+order and lengths from
 ``build/kufstein_gbx_1_2/orfs/reports/asap7/kufstein_gbx/base/scan_chains.rpt``.

@@ -50,4 +50,5 @@ t01b,2026-12-21,b7f8a96,final (release 1.2 trial with clock gates),8.6,0.0,10.9,
 t02,2026-12-21,79010cd,sign-off (release 1.2 layout),50.6,0.0,4.5,n/a,0,10619.6,69844,29 of 30 checks passed and record had no row yet; power 109.19 mW; hold buffers 0.79%; see t02.rst
 w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,,,n/a,0,,,six further draws all pass with no judged marker; 182 distinct windows of 273 with the sign-off's own draw (178 in a first count on a wrong grid); see w01.rst
 s06,2026-12-21,e1326c0,make signoff (releases 1.0 and 1.1 rebuilt and release 1.2; clean clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29) with DEFs equal to s03 and s05 and for 1.2 (29) with both goals met; every own check and the Murphi models passed; see s06.rst
+rel3,2026-12-21,5cb6282,sign-off --release of releases 1.0 and 1.1 and 1.2 (s06 layouts; clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS under the release bars with lock passing: 29 checks for 1.0 and 30 each for 1.1 and 1.2; release 1.2; see s06.rst
 w01b,2026-12-21,5cb6282,DRC draws with seeds 8 to 13 (release 1.2 layout of s06),,,,n/a,0,,,six more draws pass with no judged marker; 219 distinct windows of 273 in thirteen draws; see w01.rst

@@ -88,8 +88,54 @@ The Murphi models passed: ``alignment`` 8,569,556 states in 106 s,
 ``alignment_no_faults`` 10,584 in 1 s, ``unstripe`` 1,381,122 in 158 s and
 ``unstripe_three_lanes`` 1,087,564 in 270 s.
 
-Not run
--------
+Release runs
+------------
 
-The release runs (``signoff run --release`` on the three configurations)
-were not made in this session.
+The release commit of release 1.2 is ``5cb6282``. It adds to ``e1326c0``
+the first part of this record, release 1.2's rows of ``runs/signoff.csv``,
+the README, the integration notes, the DRC draws' record and the make
+targets named at the top, none of which the layouts use. The s06 clone,
+beside the lock, was fast-forwarded to it and ``signoff run --release`` ran
+on the layouts of s06, one configuration after the other (logs in
+``build/signoff/<configuration>``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kufstein_gbx_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   rc=0 after 2614 s
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS kufstein_gbx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rc=0 after 2735 s
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 723 s
+   SIGNOFF PASS kufstein_gbx_lane_lock_lost: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   rc=0 after 3329 s
+
+The three ran from 06:08 to 08:33, beside the DRC draws of seeds 8 to 13
+(run w01) and one CI run.
+
+``lock`` passed in each, so the three releases are now signed off under the
+release bars in a clone that sees the lock. ``record`` compared each run's
+figures with ``runs/signoff.csv`` and passed. Release 1.2's figures equal
+those of s06: setup +50.6 ps, hold +4.5 ps, 10,620 um2, 109.19 mW.
+
+The release runs of releases 1.0 and 1.1 from run s05 read ``lock`` as not
+applicable, since their clone had no lock beside it; these runs replace them
+as the evidence that the lock was compared.
+
+Notes read in these runs:
+
+* ``rtl`` leaves 704 (1.0), 717 (1.1) and 714 (1.2) of some 46,800 compare
+  points to its 20,000 random cycles instead of its proof, as in run s06
+  (704, 717 and 714). The release runs of run s05 left 96. Release 1.0's DEF is byte for
+  byte the same in both, so the count depends on the run rather than on the
+  layout; the cause was not looked into. The check passes either way.
+* The release run of release 1.2 wrote to ``build/signoff/kufstein_gbx_1_2``,
+  the folder that ``make signoff`` gives release 1.2's sign-off, and so
+  replaced run s06's output there. Its figures are those above, and s06's
+  are in ``runs/signoff.csv``.

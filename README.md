@@ -13,19 +13,21 @@ port on `reg_clk` and sixteen scan chains on `scan_clk`.
 Release 1.2, routed: 205.956 x 128.520 um, with the eight SRAMs across the
 middle and the clock wires drawn (run t02, the layout that run s06 rebuilt).
 
-**Status: release 1.2 is signed off, and not yet released.** Release 1.2 is
+**Status: release 1.2 is released, at commit `5cb6282`.** Release 1.2 is
 a new layout of the release 1.1 function, in the same outline, pins and pin
 order, with 14.7% less standard-cell area, 3.3% less power and one seventh
 of the hold buffers. One `make signoff` from a clean clone that sees the
 lock (run s06, commit `e1326c0`) rebuilt the release 1.0 and 1.1 DEFs byte
 for byte, built release 1.2, and ended with SIGNOFF PASS for all three
-sign-off configurations (28, 29 and 29 checks, `lock` passing in each). Every
-own check of the three releases and the Murphi models passed, and six further
-DRC draws on the release 1.2 layout found no marker (run w01). The release
-runs (`signoff run --release` on the three configurations) have not been
-made, so release 1.2 has no release commit yet; releases 1.0 and 1.1 stay
-released. `signoff/pending` is empty. The records are `runs/s06.rst`,
-`runs/t02.rst` and `runs/w01.rst`.
+sign-off configurations; every own check of the three releases and the
+Murphi models passed. In that clone, moved to `5cb6282`, `signoff run
+--release` then passed on all three configurations, with `lock` passing in
+each (29 checks for release 1.0, 30 for 1.1 and 30 for 1.2; run s06's
+release runs). Thirteen DRC draws on the release 1.2 layout found no marker
+in 219 of the die's 273 windows (run w01). `signoff/pending` is empty. The
+records are `runs/s06.rst`, `runs/t02.rst` and `runs/w01.rst`; the figures
+below come from the layouts of run s06, whose release 1.2 layout is that of
+run t02.
 
 ## Releases
 
@@ -33,9 +35,9 @@ A release is named by its commit; the repository carries no tags.
 
 | Release | Commit | Signed off by | Change |
 |---|---|---|---|
-| 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`) | first release |
-| 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`) | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
-| 1.2 | not released | `make signoff` run s06 (clean clone of `e1326c0`, beside the lock) and the DRC draws of run w01 (`runs/s06.rst`, `runs/w01.rst`); the release runs are open | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`, `runs/t02.rst`) |
+| 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | first release |
+| 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
+| 1.2 | `5cb6282` | `make signoff` run s06 (clean clone of `e1326c0`, beside the lock, which differs in records, documents and make targets that the layouts do not use), `signoff run --release` on the three configurations on `5cb6282` in that clone, and the DRC draws of run w01 (`runs/s06.rst`, `runs/w01.rst`) | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`, `runs/t02.rst`) |
 
 ## Targets and results
 
@@ -104,13 +106,21 @@ so release 1.2 goes without it (run t01).
 Nothing is open in `signoff/pending`. These points are open or were noticed
 and left as they are:
 
-* Release 1.2 has no release runs yet (`signoff run --release` on the three
-  configurations, in a clone that sees the lock), and so no release commit.
-* DRC has seen 178 of the die's 273 windows of the release 1.2 layout in
-  seven draws (run w01); 95 windows were in no draw.
+* DRC has seen 219 of the die's 273 windows of the release 1.2 layout in
+  thirteen draws (run w01); 54 windows were in no draw, most of them over
+  the SRAM row and in the south-east corner. Random draws found three to
+  nine new windows each from the seventh on, and the command offers no way
+  to choose a window.
 * Release 1.2's worst hold slack is +4.5 ps, on receive inputs in shift mode
   at FF, against +17.5 ps in release 1.1, because hold is now mended to 3 ps
-  on sign-off's own timing rather than padded to 15 ps.
+  on sign-off's own timing rather than padded to 15 ps. Inside the block the
+  worst is +5.6 ps on a scan hop in shift mode and +22.5 ps in func mode
+  (release run of release 1.2). A chip that times the block flat reads its
+  inside anew; no chip-level timing was run here.
+* Sign-off's `rtl` check now leaves about 710 of 46,800 compare points to
+  its random cycles instead of its proof, on each release, where the release
+  runs of release 1.1 left 96 on the same release 1.0 DEF. The check passes;
+  the cause was not looked into.
 * Of the recovery candidates, three were not tried for release 1.2: removing
   repair buffers that routing left without a purpose, smaller or slower clock
   buffers, and power recovery after routing. Sizing for power ran at global
