@@ -11,7 +11,7 @@ from the part of its GDS that the deck cuts to the window, and counts the
 windows that no earlier draw had.
 
 Seeds 8 to 13 followed during the release runs, three at a time on 3 cores
-each, from the same clone and layout.
+each, on the same DEF and GDS.
 
 .. list-table::
    :header-rows: 1
