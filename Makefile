@@ -375,18 +375,21 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 # whole sign-off from a clean checkout: the layouts and views of releases 1.0
 # and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
 # sign-off check of all three, their own checks and the Murphi models
-# The stock flow's makefile is not safe to run in parallel, so the two layouts
+# The stock flow's makefile is not safe to run in parallel, so the layouts
 # run as jobs of their own and it is called with -j1. Sign-off runs one at a
 # time, and the own checks of each release and the models run beside it, each
-# into a log of its own. Every part runs, and any
-# failed part fails the target. The sign-off runs write their figures to
-# runs/signoff.csv. The DEFs of releases 1.0 and 1.1 must be those of runs s03
-# and s05.
+# into a log of its own. Every part runs, and any failed part fails the
+# target. The sign-off runs write their figures to runs/signoff.csv. The DEFs
+# of releases 1.0, 1.1 and 1.2 must be those of runs s03, s05 and s06.
+# signoff builds and signs off every release, and signoff-1.3 only release 1.3
+# and the release 1.2 layout that it starts from.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 ECO_DEF_SHA256 := ee845fcc155f2badccd16074d244b9140490b106716a211ba17feda436263122
+RELEASE_1_2_DEF_SHA256 := 414a19846efac54b93bcbd9e068ac17b9a65f1589348f3fdfe9255b4bb5cc42c
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
 SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-xcheck eco-views-check
 SIGNOFF_1_2_CHECKS := $(SIGNOFF_OWN_CHECKS) scan-enable-check equiv hold-compare
+SIGNOFF_1_3_CHECKS := check-1.3 scan-sim-1.3 targets-1.3 xcheck-1.3 views-check-1.3 scan-enable-check-1.3
 SIGNOFF_LOGS := build/signoff/logs
 
 layouts-1.0:
@@ -395,6 +398,9 @@ layouts-1.0:
 
 layouts-1.2:
 	$(MAKE) --no-print-directory gds views RELEASE=1.2
+
+layouts-1.3: layouts-1.2
+	$(MAKE) --no-print-directory layout-1.3 views-1.3
 
 # $(1): log name, $(2): make arguments, $(3): targets
 define own_checks
@@ -405,23 +411,43 @@ define own_checks
 	grep '^== ' $(SIGNOFF_LOGS)/$(1).log | sed 's/^/$(1) /'; exit $$status
 endef
 
+# $(1): DEF, $(2): its hash, $(3): release
+define release_def
+	echo "$(2)  $(1)" | sha256sum --check || { echo "== release $(3) DEF differs from its release run's"; status=1; }
+endef
+
+# $(1): abstract LEF to compare with release 1.0's, $(2): release
+define release_abstract
+	cmp $(BUILD_1_0)/views/$(DESIGN).lef $(1) && echo "release $(2)'s abstract LEF equals release 1.0's" \
+	  || { echo "== release $(2)'s abstract LEF differs from release 1.0's"; status=1; }
+endef
+
+# release 1.3's sign-off run, own checks, hold by class and flow correlation,
+# with status set by the calling recipe
+define signoff_1_3
+	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
+	signoff run signoff/$(DESIGN)_1_3.toml --record --out $(R13_SIGNOFF) || status=1; \
+	echo "== hold-classes-1.3"; $(MAKE) --no-print-directory hold-classes-1.3 || { echo "== hold-classes-1.3 FAILED"; status=1; }; \
+	echo "== hold-compare-1.3"; $(MAKE) --no-print-directory hold-compare-1.3 || { echo "== hold-compare-1.3 FAILED"; status=1; }
+endef
+
 signoff:
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source source-1.3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "== layouts of releases 1.0 and 1.2, logs in $(SIGNOFF_LOGS)"; \
+	@echo "== layouts of releases 1.0, 1.1, 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"; \
 	( $(MAKE) --no-print-directory layouts-1.0 > $(SIGNOFF_LOGS)/layouts_1_0.log 2>&1 ) & first=$$!; \
-	( $(MAKE) --no-print-directory layouts-1.2 > $(SIGNOFF_LOGS)/layouts_1_2.log 2>&1 ) & second=$$!; \
+	( $(MAKE) --no-print-directory layouts-1.3 > $(SIGNOFF_LOGS)/layouts_1_3.log 2>&1 ) & second=$$!; \
 	status=0; \
 	wait $$first || { tail -20 $(SIGNOFF_LOGS)/layouts_1_0.log; status=1; }; \
-	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_2.log; status=1; }; \
+	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_3.log; status=1; }; \
 	exit $$status
 	@status=0; \
-	echo "== release 1.2 abstract against release 1.0's"; \
-	cmp $(BUILD_1_0)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN).lef && echo "the abstract LEFs are equal" \
-	  || { echo "== release 1.2's abstract LEF differs from release 1.0's"; status=1; }; \
-	echo "== release DEFs"; \
-	echo "$(RELEASE_DEF_SHA256)  $(BUILD_1_0)/final.def" | sha256sum --check || { echo "== release 1.0 DEF differs from run s03's"; status=1; }; \
-	echo "$(ECO_DEF_SHA256)  $(ECO_BUILD)/final.def" | sha256sum --check || { echo "== release 1.1 DEF differs from run s05's"; status=1; }; \
+	echo "== abstracts and release DEFs"; \
+	$(call release_abstract,$(BUILD_1_2)/views/$(DESIGN).lef,1.2); \
+	$(call release_abstract,$(R13_BUILD)/views/$(DESIGN).lef,1.3); \
+	$(call release_def,$(BUILD_1_0)/final.def,$(RELEASE_DEF_SHA256),1.0); \
+	$(call release_def,$(ECO_BUILD)/final.def,$(ECO_DEF_SHA256),1.1); \
+	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
 	( $(MAKE) --no-print-directory model > $(SIGNOFF_LOGS)/model.log 2>&1 ) & model=$$!; \
 	( $(call own_checks,checks_1_0,RELEASE=1.0,$(SIGNOFF_OWN_CHECKS)) ) & checks_1_0=$$!; \
 	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full || status=1; \
@@ -430,10 +456,25 @@ signoff:
 	( $(call own_checks,checks_1_2,RELEASE=1.2,$(filter-out hold-compare,$(SIGNOFF_1_2_CHECKS))) ) & checks_1_2=$$!; \
 	signoff run signoff/$(DESIGN)_1_2.toml --record --out build/signoff/$(DESIGN)_1_2 || status=1; \
 	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
-	for part in checks_1_0:$$checks_1_0 checks_1_1:$$checks_1_1 checks_1_2:$$checks_1_2 model:$$model; do \
+	$(signoff_1_3); \
+	for part in checks_1_0:$$checks_1_0 checks_1_1:$$checks_1_1 checks_1_2:$$checks_1_2 checks_1_3:$$checks_1_3 model:$$model; do \
 	  wait $${part#*:} && echo "== $${part%:*} passed" || { echo "== $${part%:*} FAILED, see $(SIGNOFF_LOGS)/$${part%:*}.log"; status=1; }; \
 	done; \
 	tail -6 $(SIGNOFF_LOGS)/model.log; \
+	exit $$status
+
+signoff-1.3:
+	$(MAKE) --no-print-directory eco-source source-1.3
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "== layouts of releases 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"
+	@$(MAKE) --no-print-directory layouts-1.3 > $(SIGNOFF_LOGS)/layouts_1_3.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/layouts_1_3.log; exit 1; }
+	@status=0; \
+	echo "== abstract and release 1.2 DEF"; \
+	cmp $(BUILD_1_2)/views/$(DESIGN).lef $(R13_BUILD)/views/$(DESIGN).lef && echo "release 1.3's abstract LEF equals release 1.2's" \
+	  || { echo "== release 1.3's abstract LEF differs from release 1.2's"; status=1; }; \
+	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
+	$(signoff_1_3); \
+	wait $$checks_1_3 && echo "== checks_1_3 passed" || { echo "== checks_1_3 FAILED, see $(SIGNOFF_LOGS)/checks_1_3.log"; status=1; }; \
 	exit $$status
 
 # functional ECO "lane lock lost" on the routed 1.0 database
@@ -579,6 +620,136 @@ $(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.inputs
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_BUILD)/final.spef
 	$(call stage_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,1,$(ECO_BUILD))
 	touch $@
+
+# Release 1.3 keeps the release 1.1 function and adds bench cases. Its
+# patches apply to a copy of the release 1.1 sources, so that the bench of
+# each earlier release stays as it was released.
+R13_DIR := eco/release_1_3
+R13_BUILD := $(CURDIR)/build/$(DESIGN)_1_3
+R13_SOURCE := $(R13_BUILD)/source
+R13_PATCHES := $(sort $(wildcard $(R13_DIR)/*.patch))
+
+source-1.3: $(R13_SOURCE)/source.done
+
+$(R13_BUILD)/source.inputs: $(ECO_SOURCE)/source.done FORCE
+	$(call stamp,$(ECO_BUILD)/source.inputs $(R13_PATCHES),)
+
+$(R13_SOURCE)/source.done: $(R13_BUILD)/source.inputs
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(R13_SOURCE)/
+	rm -rf $(R13_SOURCE)/model/__pycache__ $(R13_SOURCE)/model/.pytest_cache
+	for patch in $(R13_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(R13_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# Release 1.3's layout is a hold ECO on a copy of the routed release 1.2
+# database, in a flow folder of its own. Its targets run from the default
+# release.
+BUILD_1_2 := $(CURDIR)/build/$(DESIGN)_1_2
+RESULTS_1_2 := $(BUILD_1_2)/orfs/results/asap7/$(DESIGN)/base
+R13_WORK := $(R13_BUILD)/orfs
+R13_RESULTS := $(R13_WORK)/results/asap7/$(DESIGN)/base
+R13_SDC := $(R13_BUILD)/$(DESIGN).sdc
+R13_SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
+R13_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1_3.mk \
+	WORK_HOME=$(R13_WORK) BUILD_DIR=$(R13_BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
+
+# Hold is mended at FF, where it binds, and setup is read at SS after it, one
+# mode and one corner a session as in release 1.2's ECO.
+R13_SESSIONS := shift:fast func:fast shift:slow func:slow
+
+ifneq ($(RELEASE),1.2)
+$(BUILD_1_2)/gds.done: FORCE
+	$(MAKE) --no-print-directory gds RELEASE=1.2
+endif
+
+layout-1.3: $(R13_BUILD)/gds.done
+
+$(R13_SDC): $(R13_SDC_SOURCES)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(R13_BUILD)/hold.inputs: $(BUILD_1_2)/gds.done $(R13_SDC) FORCE
+	$(call stamp,$(BUILD_1_2)/gds.inputs $(R13_SDC) flow/hold_eco.tcl flow/config.mk flow/config_1_2.mk flow/config_1_3.mk \
+	  flow/extract_rcx.tcl flow/write_def.tcl,$(LAYOUT_VERSION) $(R13_SESSIONS) $(HOLD_REPAIR_ARGS))
+
+$(R13_BUILD)/hold.done: $(R13_BUILD)/hold.inputs
+	rm -rf $(R13_WORK)
+	mkdir -p $(R13_RESULTS)
+	cp $(RESULTS_1_2)/6_final.odb $(R13_RESULTS)/release.odb
+	cp $(RESULTS_1_2)/6_final.odb $(R13_RESULTS)/5_route.odb
+	cp $(RESULTS_1_2)/5_route.sdc $(R13_RESULTS)/5_route.sdc
+	for session in $(R13_SESSIONS); do \
+	  mode=$${session%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
+	  $(call run_extraction,$(R13_RESULTS)/5_route.odb,$(R13_BUILD)/hold_$$name.spef,$(R13_BUILD)/hold_extract_$$name.log) \
+	    || { tail -5 $(R13_BUILD)/hold_extract_$$name.log; exit 1; }; \
+	  $(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=1_hold_$$name \
+	    ECO_MODE=$$mode ECO_SPEF=$(R13_BUILD)/hold_$$name.spef CORNERS=$$corners > $(R13_BUILD)/hold_$$name.log 2>&1 \
+	    || { tail -20 $(R13_BUILD)/hold_$$name.log; exit 1; }; \
+	  grep -h "FLW-098\|RSZ-00[0-9][0-9]\]" $(R13_BUILD)/hold_$$name.log; \
+	done
+	cp $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/1_hold.odb
+	touch $@
+
+# final report, GDS and the hand-off files, through the flow's own final steps
+$(R13_BUILD)/gds.inputs: $(R13_BUILD)/hold.done FORCE
+	$(call stamp,$(R13_BUILD)/hold.inputs,$(LAYOUT_VERSION))
+
+$(R13_BUILD)/gds.done: $(R13_BUILD)/gds.inputs
+	rm -f $(R13_RESULTS)/6_*
+	cp $(R13_RESULTS)/1_hold.odb $(R13_RESULTS)/6_1_fill.odb
+	cp $(R13_RESULTS)/5_route.sdc $(R13_RESULTS)/6_1_fill.sdc
+	cp $(R13_RESULTS)/5_route.sdc $(R13_RESULTS)/6_final.sdc
+	$(R13_ORFS) do-6_report do-gds > $(R13_BUILD)/final.log 2>&1 || { tail -20 $(R13_BUILD)/final.log; exit 1; }
+	cp $(R13_RESULTS)/6_final.gds $(R13_BUILD)/final.gds
+	ODB=$(R13_RESULTS)/6_final.odb DEF=$(R13_BUILD)/final.def $(call run_layout,flow/write_def.tcl)
+	cp $(R13_RESULTS)/6_final.v $(R13_BUILD)/final.v
+	cp $(R13_RESULTS)/6_final.sdc $(R13_BUILD)/final.sdc
+	$(call run_extraction,$(R13_RESULTS)/6_final.odb,$(R13_RESULTS)/6_final.spef,$(R13_BUILD)/final_extract.log) \
+	  || { tail -5 $(R13_BUILD)/final_extract.log; exit 1; }
+	$(call stage_timing,final,$(R13_RESULTS)/6_final.odb,$(R13_RESULTS)/6_final.spef,1,$(R13_BUILD))
+	touch $@
+
+# hand-off views and own checks of release 1.3, by release 1.2's rules on
+# release 1.3's build folder; the scan chains are release 1.2's
+R13_VIEWS = RELEASE=1.2 BUILD=$(R13_BUILD) ORFS_WORK=$(R13_WORK) ORFS_RESULTS=$(R13_RESULTS) -o $(R13_BUILD)/gds.done
+R13_CHECKS = RELEASE=1.2 CHECK_ODB=$(R13_RESULTS)/6_final.odb CHECK_SPEF=$(R13_RESULTS)/6_final.spef CHECK_DIR=$(R13_BUILD)/owncheck
+R13_SIGNOFF := build/signoff/$(DESIGN)_1_3
+
+views-1.3: $(R13_BUILD)/gds.done
+	$(MAKE) --no-print-directory views $(R13_VIEWS)
+
+views-check-1.3: views-1.3
+	$(MAKE) --no-print-directory views-check $(R13_VIEWS)
+
+scan-sim-1.3: $(R13_BUILD)/gds.done
+	$(MAKE) --no-print-directory scan-sim $(R13_CHECKS)
+
+targets-1.3: $(R13_BUILD)/gds.done
+	$(MAKE) --no-print-directory targets $(R13_CHECKS)
+
+scan-enable-check-1.3: $(R13_BUILD)/gds.done
+	$(MAKE) --no-print-directory scan-enable-check $(R13_CHECKS)
+
+xcheck-1.3: $(R13_BUILD)/gds.done source-1.3
+	$(call run_four_state,$(R13_BUILD)/xcheck/rtl,$(addprefix $(R13_SOURCE)/,$(RTL_1_0)) $(XCHECK_FILES),xcheck_tb)
+	$(call run_four_state,$(R13_BUILD)/xcheck/final,$(R13_BUILD)/final.v $(XCHECK_FILES),xcheck_tb)
+
+check-1.3: $(R13_BUILD)/gds.done
+	@status=0; \
+	python3 scripts/check_floorplan.py --floorplan $(BUILD_1_2)/floorplan.def --placed $(R13_BUILD)/final.def \
+	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN)_1_2.targets.toml \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
+	python3 scripts/pin_order.py check $(R13_BUILD)/final.def --table doc/pin_order.rst || status=1; \
+	exit $$status
+
+# the flow's hold against sign-off's, and sign-off's hold by class of end
+hold-compare-1.3: $(R13_BUILD)/gds.done
+	$(MAKE) --no-print-directory hold-compare $(R13_CHECKS) HOLD_COMPARE_SIGNOFF=$(R13_SIGNOFF)
+
+hold-classes-1.3:
+	python3 scripts/hold_classes.py $(R13_SIGNOFF)/timing --below 8 --output $(R13_BUILD)/hold_classes.rst
 
 # four-state simulation of the patched RTL and of the ECO's routed netlist
 eco-xcheck: $(ECO_BUILD)/gds.done
@@ -861,7 +1032,8 @@ clean:
 
 FORCE:
 
-.PHONY: layouts-1.0 layouts-1.2 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
+	eco-patch eco-lane-lock-lost source-1.3 layout-1.3 views-1.3 views-check-1.3 \
+	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
 	scan-enable-check scan-enable-check-bad census hold-compare drc-windows FORCE

@@ -14,7 +14,8 @@ PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER"}
 TREE_CELLS = re.compile(r"(BUF|HB|INV|CKINV)")
 # The hold repair names every buffer it inserts hold<N>, and no other step
 # uses that prefix, so the name identifies a hold buffer at any later stage.
-HOLD_BUFFER = re.compile(r"hold\d+")
+# Release 1.3's hold ECO renames its cells with the prefix eco_.
+HOLD_BUFFER = re.compile(r"(eco_)?hold\d+(_\d+)?")
 TREE_SHARE = 0.9
 
 

@@ -1,0 +1,105 @@
+include = "signoff/kufstein_gbx.limits.toml"
+design = "eco/release_1_3/design.json"
+
+# the layout, its GDS and the netlist can be pointed at a saved copy with -D
+[vars]
+layout = "build/kufstein_gbx_1_3/final.def"
+gds = "build/kufstein_gbx_1_3/final.gds"
+synth = "build/kufstein_gbx_1_2/synth/kufstein_gbx.v"
+
+[files]
+synth = "$synth"
+def = "$layout"
+gds = "$gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kufstein_gbx.sdc", "constraints/kufstein_gbx_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kufstein_gbx.sdc", "constraints/kufstein_gbx_scan.sdc"]
+
+# deskew buffer macro, simulated with the project's own model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so the RTL and the synthesized netlist leave scan_in unread and scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the register tree to the core tree"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write data bits that no register holds, which the register map ignores on writes"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain that it enters"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every reset synchronizer's output inactive, so neither reset reaches a scan flop while shifting"
+
+# handshakes between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.settings_req", "u_regs.status_req"]
+modes = ["func"]
+reason = "request levels of the settings and status handshakes, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.settings_ack", "u_regs.status_ack", "u_regs.settings_ask"]
+modes = ["func"]
+reason = "acknowledge and settings-request levels of the core, into the register side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_*", "u_regs.status_addr"]
+modes = ["func"]
+reason = "settings bus and status address, held while their request is high and taken by the core on the rising synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_data"]
+modes = ["func"]
+reason = "status read data, held while the acknowledge is high and taken on the rising synchronized acknowledge"
+
+# release 1.2's budgets, and a hold margin at FF that leaves the 4 to 6 ps by
+# which flat chip timing read hold inside a block worse than the block alone,
+# plus 2 ps
+[[goal]]
+figure = "cell_area_um2"
+max = 12070
+
+[[goal]]
+figure = "power_mw"
+max = 110.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+# a hold ECO on the routed release 1.2 database
+[frozen]
+start = "build/kufstein_gbx_1_2/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["eco_*"]
+reason = "Release 1.3 mends hold on the routed release 1.2 database with new delay cells only, all named eco_*. Every cell of release 1.2 keeps its size and place, the clock tree and the logic are unchanged, and the new cells sit on data nets between release 1.2's cells."
