@@ -1,6 +1,11 @@
 include = "signoff/kufstein_gbx.limits.toml"
 design = "eco/lane_lock_lost/design.json"
 
+# The rtl check's proof step takes about two minutes on this block, close to
+# its time-out, and left about 700 compare points to random cycles when it was
+# cut off (run q01). Twice the time-outs let it finish.
+patience = 2
+
 # the layout, its GDS and the netlist can be pointed at a saved copy with -D
 [vars]
 layout = "build/kufstein_gbx_1_2/final.def"

@@ -1,6 +1,11 @@
 include = "signoff/kufstein_gbx.limits.toml"
 design = "eco/release_1_3/design.json"
 
+# The rtl check's proof step takes about two minutes on this block, close to
+# its time-out, and left about 700 compare points to random cycles when it was
+# cut off (run q01). Twice the time-outs let it finish.
+patience = 2
+
 # the layout, its GDS and the netlist can be pointed at a saved copy with -D
 [vars]
 layout = "build/kufstein_gbx_1_3/final.def"
@@ -101,5 +106,4 @@ min = 0.008
 [frozen]
 start = "build/kufstein_gbx_1_2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["eco_*"]
-reason = "Release 1.3 mends hold on the routed release 1.2 database with new delay cells only, all named eco_*. Every cell of release 1.2 keeps its size and place, the clock tree and the logic are unchanged, and the new cells sit on data nets between release 1.2's cells."
+reason = "Release 1.3 mends hold on the routed release 1.2 database with new delay cells only, all named eco_*, on data nets between release 1.2's cells. Every cell of release 1.2 keeps its size and place, and the clock tree and the logic are unchanged. Added buffers are no change of the kept items, so nothing is excepted."
