@@ -265,7 +265,25 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# The legalizer ignores the soft blockages over the SRAM pin channels. New
+# logic placed there crowded the pin columns, and the router left spacing
+# violations at the SRAM pins, so with ECO_HARD_CHANNELS the channels are
+# hard blockages while the new cells are legalized.
+set channels {}
+if {[info exists ::env(ECO_HARD_CHANNELS)] && $::env(ECO_HARD_CHANNELS)} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend channels [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  utl::info FLW 978 "[llength $channels] SRAM pin channels closed to new cells"
+}
 detailed_placement
+foreach channel $channels {
+  odb::dbBlockage_destroy $channel
+}
 foreach inst [$block getInsts] {
   if {[dict exists $release [$inst getName]]} {
     $inst setPlacementStatus [lindex [dict get $release [$inst getName]] 0]

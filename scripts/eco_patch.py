@@ -12,9 +12,9 @@ from pathlib import Path
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-# A net whose signature has fewer ones or zeros than this is never a cut
-# point, because rare and constant functions of different logic can share a
-# signature.
+# A net whose signature has fewer ones or zeros than this, for every 4,096
+# patterns, is never a cut point, because rare and constant functions of
+# different logic can share a signature.
 RARE_BITS = 16
 CONSTANT_PORTS = ("scan_en", "scan_mode")
 
@@ -276,7 +276,8 @@ def endpoints(netlist, values):
 
 def is_rare(signature):
     ones = bin(signature).count("1")
-    return ones < RARE_BITS or WIDTH - ones < RARE_BITS
+    least = RARE_BITS * WIDTH // 4096
+    return ones < least or WIDTH - ones < least
 
 
 # patch
@@ -291,7 +292,15 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--patterns", type=int, default=4096,
+                        help="random patterns a draw; a change that few states reach needs more")
+    parser.add_argument("--draws", type=int, default=2, help="draws in which endpoints are compared")
+    parser.add_argument("--scope", nargs="*", default=[],
+                        help="instances whose RTL changed and whose outputs are registers or logic of unchanged registers")
     args = parser.parse_args()
+    global WIDTH, MASK
+    WIDTH = args.patterns
+    MASK = (1 << WIDTH) - 1
 
     library = read_liberty(args.liberty)
     old = Netlist(args.old, library)
@@ -312,24 +321,34 @@ def main():
     new_registers = new.registers()
     added = sorted(set(new_registers) - set(old_registers))
     dropped = sorted(set(old_registers) - set(new_registers))
-    changed = sorted(key for key in new_ends if key in old_ends and new_ends[key] != old_ends[key])
+    changed = {key for key in new_ends if key in old_ends and new_ends[key] != old_ends[key]}
     missing = sorted(key for key in old_ends if key not in new_ends and key.split("/")[0] not in dropped)
 
-    # A difference is confirmed under a second draw of every source.
-    second_old = endpoints(old, simulate(old, args.seed + 1))
-    second_new = endpoints(new, simulate(new, args.seed + 1))
-    unconfirmed = [key for key in changed if second_old[key] == second_new[key]]
+    # A change that few states reach can hide from one draw, so every
+    # endpoint that differs in any of the draws is changed. Both netlists
+    # see the same values in a draw, so a difference is a change even when
+    # no other draw shows it; such endpoints are only counted.
+    seen_in = {key: 1 for key in changed}
+    for draw in range(1, args.draws):
+        other_old = endpoints(old, simulate(old, args.seed + draw))
+        other_new = endpoints(new, simulate(new, args.seed + draw))
+        for key in other_new:
+            if key in other_old and other_new[key] != other_old[key]:
+                changed.add(key)
+                seen_in[key] = seen_in.get(key, 0) + 1
+    changed = sorted(changed)
+    unconfirmed = [key for key in changed if seen_in[key] < 2]
     compared = sum(1 for key in new_ends if key in old_ends)
     log(f"registers: {len(old_registers)} in the release, {len(new_registers)} in the change")
     log(f"endpoints compared: {compared} ({sum(1 for k in new_ends if k.split('/')[0] in old_registers)} register inputs)")
     log(f"new registers: {len(added)}")
     log(f"removed registers: {len(dropped)}")
-    log(f"changed endpoints: {len(changed)}, of which {len(unconfirmed)} not confirmed by a second draw")
+    log(f"changed endpoints in {args.draws} draws: {len(changed)}, of which {len(unconfirmed)} differ in one draw only")
     for key in changed:
         differing = bin(old_ends[key] ^ new_ends[key]).count("1")
-        log(f"  changed {key}: differs in {differing} of {WIDTH} patterns")
-    if dropped or missing or unconfirmed:
-        log(f"eco_patch: removed registers {dropped[:5]}, missing endpoints {missing[:5]}, unconfirmed {unconfirmed[:5]}")
+        log(f"  changed {key}: differs in {differing} of {WIDTH} patterns of the first draw, in {seen_in[key]} draws")
+    if dropped or missing:
+        log(f"eco_patch: removed registers {dropped[:5]}, missing endpoints {missing[:5]}")
         Path(args.record).write_text("\n".join(record) + "\n")
         sys.exit(1)
     not_register = [key for key in changed if key.split("/")[0] not in new_registers or not key.endswith("/D")]
@@ -370,9 +389,53 @@ def main():
     for key in added:
         master, pins = new.instances[new_registers[key]]
         new_register_outputs[pins["QN"]] = key
+
+    # A net behind the change can differ from the release so seldom that a
+    # draw gives both the same signature. With changed instances named, no
+    # net with a new function in its fan-in is a cut point.
+    old_signatures = set(old_values.values())
+    tainted = {}
+
+    def is_tainted(start):
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in tainted:
+                stack.pop()
+                continue
+            own = new_values[net] not in old_signatures or net in new_register_outputs
+            driver = new.driver.get(net)
+            if own or net in new.inputs or driver is None or not new.is_combinational(new.instances[driver[0]][0]):
+                tainted[net] = own
+                stack.pop()
+                continue
+            master, pins = new.instances[driver[0]]
+            cell = new.cell(master)
+            inputs = [input_net for pin, input_net in pins.items() if new.direction(cell, pin) != "output"]
+            waiting = [input_net for input_net in inputs if input_net not in tainted]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            tainted[net] = any(tainted[input_net] for input_net in inputs)
+            stack.pop()
+        return tainted[start]
     cut = {}
     copied = []
+    lost = []
     seen = set()
+    # Every register of the changed instances whose input has a new function
+    # in its fan-in takes the change's logic, also where no draw reached a
+    # state that shows it. Elsewhere the synthesis of unchanged RTL brings new
+    # functions of its own.
+    behind = []
+    for key, name in sorted(new_registers.items()):
+        if not any(key.startswith(f"{scope}.") for scope in args.scope):
+            continue
+        if key in old_registers and f"{key}/D" not in changed and is_tainted(new.instances[name][1]["D"]):
+            behind.append(f"{key}/D")
+    changed = sorted(set(changed) | set(behind))
+    log(f"register inputs behind the change that no draw showed changed: {len(behind)} {' '.join(behind[:10])}")
+
     starts = [new.instances[new_registers[key.split("/")[0]]][1]["D"] for key in changed]
     starts += [new.instances[new_registers[key]][1]["D"] for key in added]
     pending = list(starts)
@@ -384,12 +447,14 @@ def main():
         if net in new_register_outputs:
             continue
         signature = new_values[net]
-        if signature in old_by_signature:
+        if signature in old_by_signature and not (args.scope and is_tainted(net)):
             mapped, how = layout_net(old_by_signature[signature])
-            if mapped is None:
-                raise SystemExit(f"eco_patch: {old_by_signature[signature]} of the release has no net in the layout")
-            cut[net] = (old_by_signature[signature], mapped, how)
-            continue
+            # The layout's repairs can leave a function of the synthesized
+            # netlist only behind an inverter, so its cone is copied instead.
+            if mapped is not None:
+                cut[net] = (old_by_signature[signature], mapped, how)
+                continue
+            lost.append(old_by_signature[signature])
         if net in new.inputs:
             cut[net] = (net, net, "port")
             continue
@@ -462,16 +527,19 @@ def main():
         net = new.instances[new_registers[key.split("/")[0]]][1]["D"]
         patched.instances[name][1]["D"] = translate(net_names[net])
     patched._index()
-    check_seed = args.seed + 7
-    patched_ends = endpoints(patched, simulate(patched, check_seed))
-    change_ends = endpoints(new, simulate(new, check_seed))
     registers_checked = 0
-    differing = []
-    for key, signature in change_ends.items():
-        if key.split("/")[0] in new_registers and key.endswith("/D"):
-            registers_checked += 1
-            if patched_ends.get(key) != signature:
-                differing.append(key)
+    differing = set()
+    for draw in range(args.draws):
+        check_seed = args.seed + 100 + draw
+        patched_ends = endpoints(patched, simulate(patched, check_seed))
+        change_ends = endpoints(new, simulate(new, check_seed))
+        registers_checked = 0
+        for key, signature in change_ends.items():
+            if key.split("/")[0] in new_registers and key.endswith("/D"):
+                registers_checked += 1
+                if patched_ends.get(key) != signature:
+                    differing.add(key)
+    differing = sorted(differing)
 
     by_kind = defaultdict(int)
     for old_net, mapped, how in cut.values():
@@ -482,9 +550,12 @@ def main():
     log(f"cells copied: {len(copied)} ({', '.join(f'{m} {n}' for m, n in sorted(masters.items()))})")
     log(f"registers added: {len(added)}, register inputs reconnected: {len(changed)}")
     log(f"cut points: {len(cut)} ({', '.join(f'{n} by {k}' for k, n in sorted(by_kind.items()))})")
+    log(f"release nets with no net in the layout, whose cones were copied: {len(lost)} {' '.join(sorted(lost)[:10])}")
+    log(f"nets behind the change that match a release net in the draw and were copied: "
+        f"{sum(1 for net in seen if tainted.get(net) and new_values.get(net) in old_by_signature)}")
     for net, (old_net, mapped, how) in sorted(cut.items()):
         log(f"  cut {net} = release {old_net} = layout {mapped} ({how})")
-    log(f"patched layout against the change: {registers_checked} register inputs, {len(differing)} differ")
+    log(f"patched layout against the change in {args.draws} draws: {registers_checked} register inputs, {len(differing)} differ")
     Path(args.record).write_text("\n".join(record) + "\n")
     if differing:
         print(f"eco_patch: patched layout differs at {differing[:5]}")
