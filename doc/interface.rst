@@ -299,6 +299,16 @@ adds which lanes lost lock, and it also records a loss before the aligner
 arms, which raises no alignment error, and a loss on a lane that has since
 locked again.
 
+Releases 1.0, 1.1 and 1.2 raise ``ALIGN_ERROR`` one row early. When a lane
+has written the row 63 rows ahead of the row that the read pointer waits
+for, their pointer reads that lane as empty and waits until the lane's next
+write, which is 64 rows ahead and raises the error. The count of complete
+rows behind ``ROW_LATENCY_MAX`` compares the same six bits. The state needs
+more than 48 words of lane skew, or transmit lanes that hold back their
+requests for as long. Release 1.3 corrects both (see the specification,
+Release 1.3), and its ``ALIGN_ERROR`` rises only at 64 rows ahead, as the
+specification's Alignment section states.
+
 Where requests meet
 -------------------
 

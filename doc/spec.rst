@@ -1139,3 +1139,48 @@ two goals against release 1.1 (12,449.2 um2 and 112.96 mW in run s05):
 
 Every other limit and target of the specification holds for release 1.2 as
 for release 1.0.
+
+Release 1.3
+-----------
+
+Release 1.3 corrects the read pointer's test of a written row (see
+Unstripe and crossbar) and leaves every other function of release 1.1 as it
+is. A lane's write count runs from the row that the pointer waits for up to
+64 rows past it, when the lane has written the row 63 rows ahead. Releases
+1.0, 1.1 and 1.2 compare only the low six bits of the count with the row,
+so a lane that holds 64 rows reads as empty. The pointer then waits, the
+lane's next write is 64 rows ahead, and ``ALIGN_ERROR`` is raised one row
+early, with the link down until the next restart. The row-completion count
+behind ``ROW_LATENCY_MAX`` compares the same six bits. Release 1.3 compares
+the whole 7-bit count in both places, which adds one register
+(``u_unstripe.complete_row[6]``).
+
+The case needs a lane 63 rows ahead of the read row. That takes more than the
+48 words of lane skew that alignment absorbs by design, or a read pointer
+held back as long by transmit lanes that hold back their requests. The
+testbench's ``limits`` run reaches it with one lane 63 words behind the
+others at M = 6.
+
+The change is a functional ECO on the routed release 1.2, made as release
+1.1's was. The RTL and testbench changes are patches in ``eco/release_1_3/``
+on the release 1.1 sources, which ``make source-1.3`` applies to a copy in
+``build/kufstein_gbx_1_3/source``. The copy is synthesized as release 1.2's
+sources are, and ``scripts/eco_patch.py`` finds the changed registers and the
+logic that release 1.2 lacks. Its random draws reach the few states that show
+the change in only some patterns, so release 1.3 uses four draws of 32,768
+patterns. Every register of the ``gbx_unstripe`` instance whose input has a
+new function in its fan-in takes the new logic as well, because that
+instance's outputs are registers or logic of registers that the fix leaves as
+they were. The new cells are kept out of the SRAM pin channels while they are
+legalized, and the patched layout is routed on the run-time copy of the SRAM
+abstract and then on the kit's own, as the release's own route is.
+
+Release 1.3 then mends hold to 10 ps at FF on the flow's timer, with new
+delay cells only (``flow/hold_eco.tcl``), so that sign-off reads at least
+8 ps. A chip that times the block flat reads hold inside the block a few
+picoseconds worse than the block alone, and the 8 ps leave room for that.
+Its sign-off configuration, ``signoff/kufstein_gbx_1_3.toml``, keeps release
+1.2's goals on area and power and adds ``hold_slack_ns`` of at least 0.008.
+Its frozen table compares the layout with release 1.2's DEF and keeps the
+ports, pins, pin order, outline, placement and clock tree, except for the new
+register and the removed gates of the old pointer logic.
