@@ -534,6 +534,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 ECO_PATCH := $(ECO_BUILD)/patch.tsv
+# release 1.2 uses LVT cells too
+ECO_LIBERTY_1_2 := $(sort $(foreach flavour,RVT LVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # the ECO is timed with release 1.0's constraints
 $(ECO_BUILD)/repair.done $(ECO_BUILD)/gds.done: SDC := constraints/$(DESIGN).sdc
@@ -642,21 +645,25 @@ $(R13_SOURCE)/source.done: $(R13_BUILD)/source.inputs
 	for patch in $(R13_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(R13_SOURCE) < $$patch || exit 1; done
 	touch $@
 
-# Release 1.3's layout is a hold ECO on a copy of the routed release 1.2
-# database, in a flow folder of its own. Its targets run from the default
-# release.
+# Release 1.3's layout is a functional ECO on a copy of the routed release
+# 1.2 database, by the steps of release 1.1's ECO, followed by a hold ECO.
+# Its targets run from the default release.
 BUILD_1_2 := $(CURDIR)/build/$(DESIGN)_1_2
 RESULTS_1_2 := $(BUILD_1_2)/orfs/results/asap7/$(DESIGN)/base
 R13_WORK := $(R13_BUILD)/orfs
 R13_RESULTS := $(R13_WORK)/results/asap7/$(DESIGN)/base
+R13_RTL := $(addprefix $(R13_SOURCE)/,$(RTL_1_0))
+R13_NETLIST := $(R13_BUILD)/synth/$(DESIGN).v
+R13_PATCH := $(R13_BUILD)/patch.tsv
 R13_SDC := $(R13_BUILD)/$(DESIGN).sdc
 R13_SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
 R13_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1_3.mk \
 	WORK_HOME=$(R13_WORK) BUILD_DIR=$(R13_BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 
-# Hold is mended at FF, where it binds, and setup is read at SS after it, one
-# mode and one corner a session as in release 1.2's ECO.
-R13_SESSIONS := shift:fast func:fast shift:slow func:slow
+# The patch's logic is sized for setup at SS first. Hold is then mended at
+# FF, where it binds, and setup is read at SS again, one mode and one corner
+# a session as in release 1.2's ECO.
+R13_SESSIONS := func:slow shift:fast func:fast shift:slow func:slow
 
 ifneq ($(RELEASE),1.2)
 $(BUILD_1_2)/gds.done: FORCE
@@ -669,26 +676,103 @@ $(R13_SDC): $(R13_SDC_SOURCES)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-$(R13_BUILD)/hold.inputs: $(BUILD_1_2)/gds.done $(R13_SDC) FORCE
-	$(call stamp,$(BUILD_1_2)/gds.inputs $(R13_SDC) flow/hold_eco.tcl flow/config.mk flow/config_1_2.mk flow/config_1_3.mk \
-	  flow/extract_rcx.tcl flow/write_def.tcl,$(LAYOUT_VERSION) $(R13_SESSIONS) $(HOLD_REPAIR_ARGS))
+# the release 1.3 sources, synthesized as release 1.2's
+synth-1.3: $(R13_NETLIST)
 
-$(R13_BUILD)/hold.done: $(R13_BUILD)/hold.inputs
+$(R13_BUILD)/synth.inputs: $(R13_SOURCE)/source.done FORCE
+	$(call stamp,$(R13_RTL) $(SYNTHESIS_SDC) tools/synth.tcl,$(notdir $(R13_RTL)) $(SYNTHESIS_VERSION) $(SYNTHESIS_DONT_USE) $(SYNTHESIS_THREADS))
+
+$(R13_NETLIST): RTL := $(R13_RTL)
+$(R13_NETLIST) $(R13_BUILD)/synth.inputs: SYNTHESIS_FRACTIONAL := 1
+$(R13_NETLIST): $(R13_BUILD)/synth.inputs
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(@D))
+	@cat $(@D)/results.txt
+
+# registers added or changed, and the logic that release 1.2 lacks
+# The fix changes a register input only when a lane's count lies exactly 64
+# rows past the pointer, which 4,096 random states reached in one or two
+# patterns for each input, and some inputs in none. Four draws of 32,768
+# patterns find most of them. Every register input of the gbx_unstripe
+# instance with the fix in its fan-in is patched as well: the instance's
+# outputs are its registers or logic of registers that the fix leaves as they
+# were, so nothing outside it changes.
+R13_PATTERNS := 32768
+R13_SCOPE := u_unstripe
+
+patch-1.3: $(R13_PATCH)
+
+$(R13_BUILD)/patch.inputs: $(R13_NETLIST) $(BUILD_1_2)/gds.done FORCE
+	$(call stamp,$(BUILD_1_2)/synth/$(DESIGN).v $(R13_NETLIST) $(BUILD_1_2)/final.v $(BUILD_1_2)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY_1_2)) $(R13_PATTERNS) 4 $(R13_SCOPE))
+
+$(R13_PATCH): $(R13_BUILD)/patch.inputs
+	python3 scripts/eco_patch.py --old $(BUILD_1_2)/synth/$(DESIGN).v --new $(R13_NETLIST) --layout $(BUILD_1_2)/final.v \
+	  --liberty $(ECO_LIBERTY_1_2) --name eco --patterns $(R13_PATTERNS) --draws 4 --scope $(R13_SCOPE) --patch $@.new --record $(R13_BUILD)/patch.log
+	mv $@.new $@
+
+# the patch in the layout, its cells placed again and sized for setup, then a
+# detailed route of the touched nets and fill
+$(R13_BUILD)/edit.inputs: $(R13_PATCH) $(R13_SDC) FORCE
+	$(call stamp,$(R13_BUILD)/patch.inputs $(R13_PATCH) $(R13_SDC) flow/eco_patch.tcl flow/eco_place.tcl flow/eco_route.tcl flow/skew_schedule.tcl \
+	  flow/config.mk flow/config_1_2.mk flow/config_1_3.mk,$(LAYOUT_VERSION))
+
+$(R13_BUILD)/edit.done: $(R13_BUILD)/edit.inputs
 	rm -rf $(R13_WORK)
 	mkdir -p $(R13_RESULTS)
 	cp $(RESULTS_1_2)/6_final.odb $(R13_RESULTS)/release.odb
-	cp $(RESULTS_1_2)/6_final.odb $(R13_RESULTS)/5_route.odb
 	cp $(RESULTS_1_2)/5_route.sdc $(R13_RESULTS)/5_route.sdc
-	for session in $(R13_SESSIONS); do \
-	  mode=$${session%:*}; corners=$${session#*:}; name=$${mode}_$$corners; \
+	$(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=1_patch \
+	  ECO_START=$(R13_RESULTS)/release.odb ECO_PATCH=$(R13_PATCH) ECO_OUTPUT=$(R13_RESULTS)/1_patch.odb \
+	  ECO_SCAN_REPORT=$(R13_BUILD)/scan_chains.rpt ECO_REMOVED=$(R13_BUILD)/removed_cells.txt \
+	  ECO_TOUCHED=$(R13_BUILD)/touched_nets.txt ECO_RELEASE_CELLS=$(R13_BUILD)/release_cells.txt ECO_HARD_CHANNELS=1 \
+	  > $(R13_BUILD)/patch_layout.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/patch_layout.log; exit 1; }
+	@grep -h "FLW-09[67]" $(R13_BUILD)/patch_layout.log | grep -v "FLW-0969\|FLW-0973"
+	$(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_place.tcl RUN_LOG_NAME_STEM=1_place CORNERS=slow SIGNOFF_MODE=func \
+	  ECO_INPUT=$(R13_RESULTS)/1_patch.odb ECO_OUTPUT=$(R13_RESULTS)/1_place.odb ECO_RELEASE_CELLS=$(R13_BUILD)/release_cells.txt \
+	  > $(R13_BUILD)/place.log 2>&1 || { tail -20 $(R13_BUILD)/place.log; exit 1; }
+	@grep -h "FLW-095" $(R13_BUILD)/place.log
+	$(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=2_route \
+	  ECO_INPUT=$(R13_RESULTS)/1_place.odb ECO_OUTPUT=$(R13_RESULTS)/2_route.odb > $(R13_BUILD)/route.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/route.log; exit 1; }
+	@grep -h "FLW-09\|DRT-0199\|Number of violations" $(R13_BUILD)/route.log | tail -6
+	touch $@
+
+# The patch's route leaves spacing violations at the SRAM pin columns. As in
+# release 1.2's own route, the layout is routed again on the run-time copy of
+# the SRAM abstract, then on the kit's abstract, and the nets still marked are
+# routed again from a new global route. Then hold, and any setup, slew or
+# capacitance miss, is mended with new cells only.
+$(R13_BUILD)/hold.inputs: $(R13_BUILD)/edit.done FORCE
+	$(call stamp,$(R13_BUILD)/edit.inputs $(BUILD_1_2)/fakeregfile_128x64.lef flow/eco_abstract_route.tcl flow/macro_eco.tcl \
+	  flow/eco_markers.tcl flow/hold_eco.tcl flow/extract_rcx.tcl flow/write_def.tcl,$(LAYOUT_VERSION) $(R13_SESSIONS) $(HOLD_REPAIR_ARGS))
+
+$(R13_BUILD)/hold.done: $(R13_BUILD)/hold.inputs
+	ODB=$(R13_RESULTS)/2_route.odb DEF=$(R13_BUILD)/route_patch.def $(call run_layout,flow/write_def.tcl) > $(R13_BUILD)/route_patch_def.log 2>&1
+	DEF=$(R13_BUILD)/route_patch.def SRAM_LEF=$(BUILD_1_2)/fakeregfile_128x64.lef OUTPUT_DEF=$(R13_BUILD)/route_abstract.def \
+	  REPORT=$(R13_BUILD)/route_abstract_drc.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call run_layout,flow/eco_abstract_route.tcl) > $(R13_BUILD)/route_abstract.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/route_abstract.log; exit 1; }
+	@grep -h "FLW-0979\|DRT-0199" $(R13_BUILD)/route_abstract.log | tail -2
+	DEF=$(R13_BUILD)/route_abstract.def ODB=$(R13_RESULTS)/5_route.odb REPORT=$(R13_BUILD)/route_macro_drc.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call run_layout,flow/macro_eco.tcl) > $(R13_BUILD)/route_macro_eco.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/route_macro_eco.log; exit 1; }
+	@grep -h "FLW-0981\|DRT-0199" $(R13_BUILD)/route_macro_eco.log | tail -2
+	$(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_markers.tcl RUN_LOG_NAME_STEM=2_markers \
+	  ECO_MARKERS=$(R13_BUILD)/route_macro_drc.rpt > $(R13_BUILD)/markers.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/markers.log; exit 1; }
+	@grep -h "FLW-099[56]\|DRT-0199" $(R13_BUILD)/markers.log | tail -3
+	step=0; for session in $(R13_SESSIONS); do \
+	  step=$$((step + 1)); mode=$${session%:*}; corners=$${session#*:}; name=$${step}_$${mode}_$$corners; \
 	  $(call run_extraction,$(R13_RESULTS)/5_route.odb,$(R13_BUILD)/hold_$$name.spef,$(R13_BUILD)/hold_extract_$$name.log) \
 	    || { tail -5 $(R13_BUILD)/hold_extract_$$name.log; exit 1; }; \
-	  $(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=1_hold_$$name \
-	    ECO_MODE=$$mode ECO_SPEF=$(R13_BUILD)/hold_$$name.spef CORNERS=$$corners > $(R13_BUILD)/hold_$$name.log 2>&1 \
+	  $(R13_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=3_hold_$$name \
+	    ECO_MODE=$$mode ECO_SPEF=$(R13_BUILD)/hold_$$name.spef CORNERS=$$corners ECO_RELEASE_CELLS=$(R13_BUILD)/release_cells.txt \
+	    > $(R13_BUILD)/hold_$$name.log 2>&1 \
 	    || { tail -20 $(R13_BUILD)/hold_$$name.log; exit 1; }; \
 	  grep -h "FLW-098\|RSZ-00[0-9][0-9]\]" $(R13_BUILD)/hold_$$name.log; \
 	done
-	cp $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/1_hold.odb
+	cp $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/3_hold.odb
 	touch $@
 
 # final report, GDS and the hand-off files, through the flow's own final steps
@@ -697,7 +781,7 @@ $(R13_BUILD)/gds.inputs: $(R13_BUILD)/hold.done FORCE
 
 $(R13_BUILD)/gds.done: $(R13_BUILD)/gds.inputs
 	rm -f $(R13_RESULTS)/6_*
-	cp $(R13_RESULTS)/1_hold.odb $(R13_RESULTS)/6_1_fill.odb
+	cp $(R13_RESULTS)/3_hold.odb $(R13_RESULTS)/6_1_fill.odb
 	cp $(R13_RESULTS)/5_route.sdc $(R13_RESULTS)/6_1_fill.sdc
 	cp $(R13_RESULTS)/5_route.sdc $(R13_RESULTS)/6_final.sdc
 	$(R13_ORFS) do-6_report do-gds > $(R13_BUILD)/final.log 2>&1 || { tail -20 $(R13_BUILD)/final.log; exit 1; }
@@ -1034,6 +1118,6 @@ FORCE:
 
 .PHONY: layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost source-1.3 layout-1.3 views-1.3 views-check-1.3 \
+	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
 	scan-enable-check scan-enable-check-bad census hold-compare drc-windows FORCE

@@ -1,6 +1,8 @@
 # One mode and one corner a session, on extracted parasitics. Every cell of
-# the start database keeps its size and place, so hold is mended with new
-# delay cells only. New cells take the prefix eco_ for the frozen check.
+# the release keeps its size and place (ECO_RELEASE_CELLS names them, else
+# every cell of the start database), so misses are mended with new cells and
+# with the sizes and places of the cells that an earlier ECO step added. New
+# cells take the prefix eco_.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -28,16 +30,28 @@ if {$hold >= $hold_margin && $setup >= $setup_margin && $slews == 0 && $capacita
   exit
 }
 
-# start cells held
+# release cells held
 remove_fillers
 set block [ord::get_db_block]
+set release [dict create]
+if {[info exists ::env(ECO_RELEASE_CELLS)]} {
+  set stream [open $::env(ECO_RELEASE_CELLS)]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    dict set release $name 1
+  }
+  close $stream
+}
 set before [dict create]
+set held {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  if {![$inst isDoNotTouch]} {
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  if {![info exists ::env(ECO_RELEASE_CELLS)] || [dict exists $release $name]} {
+    lappend held $name
     $inst setDoNotTouch 1
   }
 }
+set held [lsort $held]
 
 global_route -start_incremental
 if {$slews || $capacitances} {
@@ -69,31 +83,32 @@ foreach inst $added {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+foreach name $held {
+  set inst [$block findInst $name]
+  if {![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    $inst setDoNotTouch 0
-  }
+foreach name $held {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  $inst setDoNotTouch 0
 }
 
-# Every net on a new cell loses its wires, so that the router reaches the
-# new pins from scratch.
+# Every net on a new, resized or moved cell loses its wires, so that the
+# router reaches the new pins from scratch.
 set changed 0
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} {
-    if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      incr changed
-    }
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
+  if {[lsearch -sorted -exact $held $name] >= 0} {
+    incr changed
+  }
+  incr touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -103,9 +118,9 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 if {$changed} {
-  utl::error FLW 987 "$changed cells of the start database were resized or moved"
+  utl::error FLW 987 "$changed release cells were resized or moved"
 }
-utl::info FLW 983 "[llength $added] cells added"
+utl::info FLW 983 "[llength $added] cells added, $touched new, resized or moved"
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/hold_eco_$::SIGNOFF_MODE.rpt
