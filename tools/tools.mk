@@ -111,6 +111,20 @@ define run_four_state
 	  test $$status -eq 0 && grep -qx 'XCHECK PASS' $(1)/sim.log
 endef
 
+# One run of the top-level bench in the simulator, with the kit's models of
+# the clock gate and clock mux cells. It passes only when the last bench line
+# is BENCH PASS.
+# $(1): work folder, $(2): design and bench files, $(3): plusargs
+SIMULATION_BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+define run_bench
+$(SIMULATOR) sim $(2) $(SIMULATION_BENCH_CELLS) --top kufstein_gbx_tb --timescale 1ns/1ps -nospecify --seed 1 \
+	  --threads $(SIMULATION_THREADS) $(3) > $(1)/sim.log 2>&1; \
+	  grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log | tail -12; \
+	  test "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log | tail -1)" = "BENCH PASS"
+endef
+
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
 	@$(LAYOUT_TOOL) --version
