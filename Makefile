@@ -795,7 +795,7 @@ $(R13_BUILD)/gds.done: $(R13_BUILD)/gds.inputs
 	touch $@
 
 # hand-off views and own checks of release 1.3, by release 1.2's rules on
-# release 1.3's build folder; the scan chains are release 1.2's
+# release 1.3's build folder, with the chains as the patch left them
 R13_VIEWS = RELEASE=1.2 BUILD=$(R13_BUILD) ORFS_WORK=$(R13_WORK) ORFS_RESULTS=$(R13_RESULTS) -o $(R13_BUILD)/gds.done
 R13_CHECKS = RELEASE=1.2 CHECK_ODB=$(R13_RESULTS)/6_final.odb CHECK_SPEF=$(R13_RESULTS)/6_final.spef CHECK_DIR=$(R13_BUILD)/owncheck
 R13_SIGNOFF := build/signoff/$(DESIGN)_1_3
@@ -807,7 +807,7 @@ views-check-1.3: views-1.3
 	$(MAKE) --no-print-directory views-check $(R13_VIEWS)
 
 scan-sim-1.3: $(R13_BUILD)/gds.done
-	$(MAKE) --no-print-directory scan-sim $(R13_CHECKS)
+	$(MAKE) --no-print-directory scan-sim $(R13_CHECKS) STITCH_REPORT=$(R13_BUILD)/scan_chains.rpt
 
 targets-1.3: $(R13_BUILD)/gds.done
 	$(MAKE) --no-print-directory targets $(R13_CHECKS)
@@ -834,6 +834,33 @@ hold-compare-1.3: $(R13_BUILD)/gds.done
 
 hold-classes-1.3:
 	python3 scripts/hold_classes.py $(R13_SIGNOFF)/timing --below 8 --output $(R13_BUILD)/hold_classes.rst
+
+# The limits run of release 1.3's bench on the RTL of releases 1.1 and 1.2,
+# which carries the read pointer fault, must fail at its checks, and on
+# release 1.3's RTL it must pass.
+LIMITS_DIR := $(R13_BUILD)/limits
+LIMITS_FILES = rtl/models/fakeregfile_128x64.sv \
+	$(addprefix $(R13_SOURCE)/tb/,gbx_tb_pkg.sv gbx_tb_transmitter.sv gbx_tb_receiver.sv gbx_tb_reg_master.sv kufstein_gbx_tb.sv)
+
+limits-case: source-1.3
+	@rm -rf $(LIMITS_DIR) && mkdir -p $(LIMITS_DIR)/release_1_1 $(LIMITS_DIR)/release_1_3
+	@status=0; \
+	echo "== limits on the release 1.1 RTL, which must fail"; \
+	if ( $(call run_bench,$(LIMITS_DIR)/release_1_1,$(ECO_RTL) $(LIMITS_FILES),+test=limits +period_ns=0.931) ); then \
+	  echo "== the release 1.1 RTL passed limits"; status=1; \
+	elif ! grep -q '^BENCH FAIL: [0-9]* checks failed in limits' $(LIMITS_DIR)/release_1_1/sim.log; then \
+	  echo "== limits did not run to its end on the release 1.1 RTL"; status=1; \
+	fi; \
+	echo "== limits on the release 1.3 RTL, which must pass"; \
+	( $(call run_bench,$(LIMITS_DIR)/release_1_3,$(R13_RTL) $(LIMITS_FILES),+test=limits +period_ns=0.931) ) \
+	  || { echo "== the release 1.3 RTL failed limits"; status=1; }; \
+	exit $$status
+
+# release 1.3's patches still apply, its model tests and bench runs pass, and
+# the limits run tells the released RTL from release 1.3's
+bench-1.3: source-1.3
+	python3 -m pytest -q $(R13_SOURCE)/model/test_lock.py $(R13_SOURCE)/model/test_lock_lost.py
+	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench --out build/ci/bench_1_3
 
 # four-state simulation of the patched RTL and of the ECO's routed netlist
 eco-xcheck: $(ECO_BUILD)/gds.done
@@ -1002,7 +1029,7 @@ xcheck-placed: $(PLACED_NETLIST)
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
 # run with the bench since the RTL freeze. The layout steps place release 1.2.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench eco-bench place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck
+CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck
 
 model-tests:
 	python3 -m pytest -q model
@@ -1054,7 +1081,16 @@ doc/images/eco_lane_lock_lost.png: $(ECO_BUILD)/gds.done flow/image.tcl scripts/
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/eco_cells.png $@ --marks $(ECO_IMAGE_DIR)/eco_marks.png
 
-image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png
+# picture of release 1.3's layout with the cells that its ECOs added marked
+doc/images/release_1_3.png: $(R13_BUILD)/gds.done flow/image.tcl scripts/eco_cells.py scripts/png_palette.py
+	@mkdir -p $(@D) $(ECO_IMAGE_DIR)
+	python3 scripts/eco_cells.py $(BUILD_1_2)/final.def $(R13_BUILD)/final.def --output $(ECO_IMAGE_DIR)/release_1_3_added_cells.txt
+	DEF=$(R13_BUILD)/final.def IMAGE=$(ECO_IMAGE_DIR)/release_1_3_marks.png IMAGE_BASE=$(ECO_IMAGE_DIR)/release_1_3_cells.png \
+	  IMAGE_WIDTH=800 IMAGE_HIGHLIGHT=$(ECO_IMAGE_DIR)/release_1_3_added_cells.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/release_1_3_cells.png $@ --marks $(ECO_IMAGE_DIR)/release_1_3_marks.png
+
+image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png doc/images/release_1_3.png
 
 # census of a routed release: cell area, power and hold buffers by class of
 # cell, and a shift-mode hold repair on a copy without the scan hop hold buffers
@@ -1118,6 +1154,6 @@ FORCE:
 
 .PHONY: layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 views-1.3 views-check-1.3 \
+	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
 	scan-enable-check scan-enable-check-bad census hold-compare drc-windows FORCE
