@@ -677,3 +677,54 @@ block's inside anew, and the shift-mode margin on scan hops is small.
 The scan chains are stitched anew, so a chip test program must take their
 order and lengths from
 ``build/kufstein_gbx_1_2/orfs/reports/asap7/kufstein_gbx/base/scan_chains.rpt``.
+
+Release 1.3
+-----------
+
+Release 1.3 corrects the read pointer's test of a written row, which in
+releases 1.0, 1.1 and 1.2 raises ``ALIGN_ERROR`` one row early when a lane
+is 63 rows ahead of the read row (see :doc:`interface`, Core registers, and
+:doc:`spec`, Release 1.3). The state needs more than the 48 words of lane
+skew that the receive PHY section allows, or transmit lanes that hold back
+their requests for as long, so a chip that keeps to these notes does not
+meet it in any release. The fix and a hold ECO are made on the routed release
+1.2 database. Ports, pins, pin order, outline, power grid, clock tree and the
+place of every release 1.2 cell that remains are unchanged, and the abstract
+LEF is byte for byte release 1.2's, which is release 1.0's, so a chip
+floorplan needs no change.
+
+``make layout-1.3`` writes the database, DEF, GDS, netlist and SPEF to
+``build/kufstein_gbx_1_3/`` (``final.*``), and ``make views-1.3`` writes its
+views, named as those of the Views section, to ``build/kufstein_gbx_1_3/views/``.
+The timing models, the netlist, the SPEF and the mode constraints are new and
+must be taken from release 1.3. The ECO adds one register to scan chain 0, so
+all sixteen chains hold 939 flops, and a chip test program must take their
+order from ``build/kufstein_gbx_1_3/scan_chains.rpt``.
+
+Release 1.3 keeps at least 8 ps of hold at FF on every timed end in both
+modes, so that flat chip timing, which read hold inside a block 4 to 6 ps
+worse than the block alone, still finds 2 ps. Its sign-off run
+(run f01) read these worst hold slacks at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - From or to a port
+     - Inside the block
+     - Scan hop
+     - SRAM pin
+   * - func
+     - +14.9 ps (``rx_word[439]``)
+     - +22.5 ps
+     - +25.8 ps (into a lockup latch)
+     - +47.5 ps
+   * - shift
+     - +12.4 ps (``rx_word[439]``)
+     - +10.3 ps
+     - +10.1 ps
+     - +47.5 ps
+
+The receive inputs gained delay cells, and their worst setup slack at SS is
++210 ps. The worst setup path of the block is now in the read pointer's
+logic, at +21.1 ps at SS.

@@ -52,3 +52,7 @@ w01,2026-12-21,8f4ed4f,DRC draws with seeds 2 to 7 (release 1.2 layout of s06),,
 s06,2026-12-21,e1326c0,make signoff (releases 1.0 and 1.1 rebuilt and release 1.2; clean clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS for 1.0 (28 checks) and 1.1 (29) with DEFs equal to s03 and s05 and for 1.2 (29) with both goals met; every own check and the Murphi models passed; see s06.rst
 rel3,2026-12-21,5cb6282,sign-off --release of releases 1.0 and 1.1 and 1.2 (s06 layouts; clone beside the lock),50.6,0.0,4.5,n/a,0,10619.6,69844,SIGNOFF PASS under the release bars with lock passing: 29 checks for 1.0 and 30 each for 1.1 and 1.2; release 1.2; see s06.rst
 w01b,2026-12-21,5cb6282,DRC draws with seeds 8 to 13 (release 1.2 layout of s06),,,,n/a,0,,,six more draws pass with no judged marker; 219 distinct windows of 273 in thirteen draws; see w01.rst
+q01,2026-12-21,91e80fa,sign-off rtl check alone and with patience 2 (release 1.0 DEF),,,,n/a,n/a,,,"683 compare points left to random cycles on a lightly loaded machine, 96 with patience 2 under a load of 17; see q01.rst"
+h01,2026-12-21,44028fc,hold ECO on the routed release 1.2 (sign-off timing and layout checks),50.6,0.0,10.1,n/a,,,,"231 delay cells; every class of end at least 10.1 ps at FF in both modes; superseded by f01; see h01.rst"
+b01,2026-12-21,78312b1,release 1.3 bench and mutant draws (sources only),,,,n/a,n/a,,,"limits run added; the 63-rows-ahead case fails on the release 1.1 RTL; draws 28/19 29/20 29/18 26/18 of 30/20; see b01.rst"
+f01,2026-12-21,f4a7cec,release 1.3 layout (functional and hold ECOs on release 1.2) and whole sign-off,21.1,0.0,10.1,n/a,0,10647.3,70246,"29 checks pass and record fails, since the run had no --record; the bench sources were rebuilt during the run; see f01.rst"
