@@ -53,8 +53,8 @@ after it started.
 The same step, run by hand from its command line on a copy of ``abc.aig``
 from the light-load run, ended after 124 s with exit 0. The step's time-out
 therefore lies close to its run time on this block, and small differences in
-machine speed decide whether it ends. Load is not the cause, since the
-light-load run was cut off as well.
+machine speed decide whether it ends. Load alone is not the cause, since
+the light-load run was cut off as well.
 
 Fix
 ---
@@ -63,6 +63,26 @@ Every sign-off configuration sets ``patience = 2``, which doubles the
 command's time-outs (``signoff help``: for a large design). Under a load of
 about 17, the check then left 96 points, as in run s05's release runs. The
 bars do not change.
+
+Later runs on release 1.3 show that twice the time-outs are not always
+enough under load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beside it
+     - Points left to random cycles
+   * - f01, working build
+     - mutant draws, bench runs and own checks
+     - 96
+   * - s07, ``make signoff-1.3`` in a clean clone
+     - its own checks and three DRC draws
+     - 686
+
+So load does decide, once the time-out is doubled, and a release run's
+``rtl`` check must have the machine to itself, with no DRC draw, CI or other
+sign-off beside it.
 
 Not checked
 -----------

@@ -56,3 +56,5 @@ q01,2026-12-21,91e80fa,sign-off rtl check alone and with patience 2 (release 1.0
 h01,2026-12-21,44028fc,hold ECO on the routed release 1.2 (sign-off timing and layout checks),50.6,0.0,10.1,n/a,,,,"231 delay cells; every class of end at least 10.1 ps at FF in both modes; superseded by f01; see h01.rst"
 b01,2026-12-21,78312b1,release 1.3 bench and mutant draws (sources only),,,,n/a,n/a,,,"limits run added; the 63-rows-ahead case fails on the release 1.1 RTL; draws 28/19 29/20 29/18 26/18 of 30/20; see b01.rst"
 f01,2026-12-21,f4a7cec,release 1.3 layout (functional and hold ECOs on release 1.2) and whole sign-off,21.1,0.0,10.1,n/a,0,10647.3,70246,"29 checks pass and record fails, since the run had no --record; the bench sources were rebuilt during the run; see f01.rst"
+w02,2026-12-21,76042e3,DRC draws with seeds 2 to 6 (release 1.3 layout of f01 and s07),,,,n/a,0,,,"five further draws pass with no judged marker; 173 distinct windows of 273 in six draws; see w02.rst"
+s07,2026-12-21,76042e3,make signoff-1.3 (release 1.2 layout current and release 1.3 built; clean clone beside the lock),21.1,0.0,10.1,n/a,0,10647.3,70246,"SIGNOFF PASS for 1.3 (29 checks) with lock passing and the release 1.2 DEF as released; every own check of 1.3 passed; see s07.rst"

@@ -31,6 +31,22 @@ kufstein_gbx_1_2,setup_slack_ns,0.050579
 kufstein_gbx_1_2,synth_cells,62669
 kufstein_gbx_1_2,timed_endpoints,62571
 kufstein_gbx_1_2,wire_length_um,446734
+kufstein_gbx_1_3,bench_cycles,20761
+kufstein_gbx_1_3,bench_row_latency_max,3
+kufstein_gbx_1_3,bench_throughput_gbps,138.79
+kufstein_gbx_1_3,cell_area_um2,10647.3
+kufstein_gbx_1_3,core_area_um2,25043.2
+kufstein_gbx_1_3,die_area_um2,26469.5
+kufstein_gbx_1_3,excepted_endpoints,15200
+kufstein_gbx_1_3,exceptions,25
+kufstein_gbx_1_3,hold_slack_ns,0.010104
+kufstein_gbx_1_3,max_delays_ns,10.931
+kufstein_gbx_1_3,period_ns,0.931
+kufstein_gbx_1_3,power_mw,109.231
+kufstein_gbx_1_3,setup_slack_ns,0.021115
+kufstein_gbx_1_3,synth_cells,62371
+kufstein_gbx_1_3,timed_endpoints,62575
+kufstein_gbx_1_3,wire_length_um,449318
 kufstein_gbx_lane_lock_lost,bench_cycles,20761
 kufstein_gbx_lane_lock_lost,bench_row_latency_max,3
 kufstein_gbx_lane_lock_lost,bench_throughput_gbps,138.79

@@ -8,26 +8,29 @@ lanes at 25.78125 Gb/s with a new Interlaken framing layer. The block is one
 flat level, `kufstein_gbx`, clocked by `core_clk` at 931 ps, with a register
 port on `reg_clk` and sixteen scan chains on `scan_clk`.
 
-![routed layout of release 1.2](doc/images/routed.png)
+![routed layout of release 1.3](doc/images/release_1_3.png)
 
-Release 1.2, routed: 205.956 x 128.520 um, with the eight SRAMs across the
-middle and the clock wires drawn (run t02, the layout that run s06 rebuilt).
+Release 1.3, routed: 205.956 x 128.520 um, with the eight SRAMs across the
+middle and the cells that its two ECOs added to release 1.2 in orange: the
+new read pointer logic south-west of the SRAM row and delay cells for hold,
+most of them at the receive inputs on the south edge (run f01).
 
-**Status: release 1.2 is released, at commit `5cb6282`.** Release 1.2 is
-a new layout of the release 1.1 function, in the same outline, pins and pin
-order, with 14.7% less standard-cell area, 3.3% less power and one seventh
-of the hold buffers. One `make signoff` from a clean clone that sees the
-lock (run s06, commit `e1326c0`) rebuilt the release 1.0 and 1.1 DEFs byte
-for byte, built release 1.2, and ended with SIGNOFF PASS for all three
-sign-off configurations; every own check of the three releases and the
-Murphi models passed. In that clone, moved to `5cb6282`, `signoff run
---release` then passed on all three configurations, with `lock` passing in
-each (29 checks for release 1.0, 30 for 1.1 and 30 for 1.2; run s06's
-release runs). Thirteen DRC draws on the release 1.2 layout found no marker
-in 219 of the die's 273 windows (run w01). `signoff/pending` is empty. The
-records are `runs/s06.rst`, `runs/t02.rst` and `runs/w01.rst`; the figures
-below come from the layouts of run s06, whose release 1.2 layout is that of
-run t02.
+**Status: release 1.3 is built and signed off, not yet released.** Release
+1.3 fixes a fault of the deskew read pointer that releases 1.0 to 1.2 carry,
+keeps at least 8 ps of hold at FF on every timed end in both modes, and adds
+tests of the receive lane's lock logic. It is release 1.2's layout with two
+ECOs: the read pointer fix as a functional ECO, and a hold ECO. `make
+signoff-1.3`, from a clean clone that sees the lock (run s07, commit
+`76042e3`), built release 1.3 on a release 1.2 layout that came out byte for
+byte as released, and ended with SIGNOFF PASS; every own check of release
+1.3 passed. Six DRC draws on release 1.3 found no marker in 173 of the
+die's 273 windows (run w02). The release runs are not done: one `make
+signoff` of all four releases from a clean clone and `signoff run
+--release` on the four configurations remain, so release 1.2 (commit
+`5cb6282`) is still the released block. `signoff/pending` is empty. The
+records are `runs/s07.rst`, `runs/f01.rst`, `runs/h01.rst`, `runs/b01.rst`,
+`runs/q01.rst` and `runs/w02.rst`, and the figures below come from run s07
+unless another run is named.
 
 ## Releases
 
@@ -38,44 +41,78 @@ A release is named by its commit; the repository carries no tags.
 | 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | first release |
 | 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
 | 1.2 | `5cb6282` | `make signoff` run s06 (clean clone of `e1326c0`, beside the lock, which differs in records, documents and make targets that the layouts do not use), `signoff run --release` on the three configurations on `5cb6282` in that clone, and the DRC draws of run w01 (`runs/s06.rst`, `runs/w01.rst`) | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`, `runs/t02.rst`) |
+| 1.3 | not released | `make signoff-1.3` run s07 (clean clone of `76042e3`, beside the lock); no release run yet | the read pointer fix, by a functional ECO on the routed release 1.2 (`eco/release_1_3/`, `runs/f01.rst`), a hold ECO to 8 ps at FF (`runs/h01.rst`), the `limits` bench run (`runs/b01.rst`) and `patience = 2`, with which sign-off's `rtl` check can finish its proof step and leave 96 compare points to random cycles instead of about 700 (`runs/q01.rst`) |
+
+Releases 1.0, 1.1 and 1.2 raise `ALIGN_ERROR` one row early when a lane is
+63 rows ahead of the read row. That state needs more than the 48 words of
+lane skew that the receive PHY may have, or transmit lanes that hold back
+their requests for as long (`doc/interface.rst`, Core registers).
 
 ## Targets and results
 
-The release 1.2 figures come from run s06 (`make signoff` in a clean clone
-of `e1326c0`), whose release 1.2 layout and sign-off figures equal those of
-run t02 (the layout of commit `79010cd`); the own checks' figures were read
-on that layout. The release 1.0
-figures come from run s03 (`make signoff` in a fresh clone of `7d40029`), and
-those of release 1.1 from the ECO part of run s05 (commit `e42fadc`). Runs
-s05 and s06 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte.
+The release 1.3 figures come from run s07 (`make signoff-1.3` in a clean
+clone of `76042e3`), whose layout is that of run f01; the release 1.2
+figures from run s06, whose release 1.2 layout and sign-off figures equal
+those of run t02. The release 1.0 figures come from run s03 and those of
+release 1.1 from the ECO part of run s05. Runs s05 and s06 rebuilt the DEFs
+of releases 1.0 and 1.1 byte for byte, and run s07 that of release 1.2.
 
-| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Source |
-|---|---|---|---|---|---|
-| core clock | 931 ps | met at SS, TT and FF in func and shift | the same | the same | sign-off, slack 42 of 42 |
-| setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (func SS, `tx_req[1]`) | +22.3 ps | +50.6 ps (func SS) | sign-off |
-| hold slack, 8 ps uncertainty | >= 0 | +17.5 ps (FF, both modes) | +17.5 ps | +4.5 ps (shift FF, a receive input); +7.2 ps in func at FF | sign-off |
-| standard-cell area | release 1.2: <= 12,070 um2 | 12,427.9 um2 | 12,449.2 um2 | 10,619.6 um2 | sign-off goal `cell_area_um2` |
-| power, workload | release 1.2: <= 110.9 mW | 112.90 mW (71.5 mW in the SRAMs, an estimate) | 112.96 mW | 109.19 mW | sign-off goal `power_mw` |
-| hold buffers | < 8% of standard-cell area; release 1.2: < 3.0% | 4.49% (6,443 cells) | 4.54% (6,543 cells) | 0.79% (919 cells, 84.1 um2) | `make targets`, [hold buffers](doc/hold_buffers.rst) |
-| static IR drop per rail | <= 2.5% | 1.09% | 1.09% | 1.10% | sign-off |
-| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7, reg_clk 144.9, scan_clk 337.5 ps at SS | 317.0, 144.9, 337.9 ps | 304.8, 157.7, 317.1 ps at SS; 176.3, 83.6, 190.3 ps at FF | `make targets` |
-| skew, unscheduled sinks | <= 80 ps | 32.4, 3.3, 32.4 ps at SS | 32.6, 3.3, 32.6 ps | 21.7, 4.9, 21.7 ps at SS; 20.6, 3.6, 33.4 ps at FF | `make targets` |
-| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); other groups -9.8 to +14.2 ps (plan 0) | SRAM clocks the same; others -10.0 to +14.2 ps | SRAM clocks -64.5 to -56.8 ps at SS, -38.2 to -30.8 ps at FF; others -5.1 to +15.0 ps | `make targets`, [skew schedule](doc/skew_schedule.rst) |
-| SLVT instances | <= 25% | 0% | 0% | 0% | `make targets` |
-| starting utilization | 54% | 54.09% | 54.09% | 48.89% in the outline sized at 54% for the RTL-freeze netlist (recorded) | `make check`, `make targets` |
-| die area | <= 26,470 um2 | 26,469.5 um2 (205.956 x 128.520 um, 1.60:1) | the same | the same (outline, pins and pin order frozen) | sign-off goals and `frozen` |
-| size | about 50,000 cells (limit 100,000) | 65,142 synthesized, 77,307 after layout | 64,881 synthesized, 77,486 after the ECO | 62,669 synthesized, 69,844 after layout | synthesis, sign-off |
-| throughput, all lanes at 12.5 Gb/s | >= 138.0 Gb/s | 138.79 Gb/s | 138.79 Gb/s | 138.79 Gb/s | bench workload, sign-off goals |
-| row latency | <= 8 cycles | 3 | 3 | 3 | bench |
-| coverage | 90% lines and branches | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (28 of 30 with the bench of release 1.1) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | pass, 0 | pass, 0 | sign-off |
-| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches | 15 of 939 and one of 938, 7 lockup latches | 16 chains of 938 or 939 flops, 5 lockup latches | `make check`, `make scan-sim` |
-| hand-off views | read back | within 0.8 ps of the block (runs v02, s05) | within 0.8 ps | within 1.1 ps; abstract LEF equal to release 1.0's | `make views-check`, `cmp` (run s06) |
+| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Release 1.3 (s07) | Source |
+|---|---|---|---|---|---|---|
+| core clock | 931 ps | met at SS, TT and FF in func and shift | the same | the same | the same | sign-off, slack 42 of 42 |
+| setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (func SS, `tx_req[1]`) | +22.3 ps | +50.6 ps (func SS) | +21.1 ps (func SS, into the read pointer's credits) | sign-off |
+| hold slack at FF, 8 ps uncertainty | >= 0; release 1.3: >= 8 ps | +17.5 ps (both modes) | +17.5 ps | +4.5 ps (shift, a receive input); +7.2 ps in func | +10.1 ps (shift, a scan hop); +14.9 ps in func | sign-off, goal `hold_slack_ns` |
+| hold at FF by class: port, inside, scan hop, SRAM pin | release 1.3: >= 8 ps | | | func +7.2, +22.5, +25.8, +47.6 ps; shift +4.5, +6.6, +5.6, +47.6 ps | func +14.9, +22.5, +25.8, +47.5 ps; shift +12.4, +10.3, +10.1, +47.5 ps | `make hold-classes-1.3` |
+| standard-cell area | release 1.2 and 1.3: <= 12,070 um2 | 12,427.9 um2 | 12,449.2 um2 | 10,619.6 um2 | 10,647.3 um2 | sign-off goal `cell_area_um2` |
+| power, workload | release 1.2 and 1.3: <= 110.9 mW | 112.90 mW (71.5 mW in the SRAMs, an estimate) | 112.96 mW | 109.19 mW | 109.23 mW | sign-off goal `power_mw` |
+| hold buffers | < 8% of standard-cell area; release 1.2 and 1.3: < 3.0% | 4.49% (6,443 cells) | 4.54% (6,543 cells) | 0.79% (919 cells, 84.1 um2) | 0.92% (1,152 cells, 97.7 um2) | `make targets`, `make targets-1.3` |
+| static IR drop per rail | <= 2.5% | 1.09% | 1.09% | 1.10% | 1.10% | sign-off |
+| insertion delay, unscheduled sinks | <= 350 ps | core_clk 316.7, reg_clk 144.9, scan_clk 337.5 ps at SS | 317.0, 144.9, 337.9 ps | 304.8, 157.7, 317.1 ps at SS; 176.3, 83.6, 190.3 ps at FF | the same | `make targets` |
+| skew, unscheduled sinks | <= 80 ps | 32.4, 3.3, 32.4 ps at SS | 32.6, 3.3, 32.6 ps | 21.7, 4.9, 21.7 ps at SS; 20.6, 3.6, 33.4 ps at FF | 21.8, 4.9, 21.8 ps at SS; 20.7, 3.6, 33.3 ps at FF | `make targets` |
+| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.9 to -54.9 ps at SS (plan -60), -39.2 to -31.8 ps at FF (plan -34); other groups -9.8 to +14.2 ps (plan 0) | SRAM clocks the same; others -10.0 to +14.2 ps | SRAM clocks -64.5 to -56.8 ps at SS, -38.2 to -30.8 ps at FF; others -5.1 to +15.0 ps | SRAM clocks -64.5 to -56.8 ps at SS, -38.3 to -30.8 ps at FF; others -5.2 to +15.0 ps | `make targets`, [skew schedule](doc/skew_schedule.rst) |
+| SLVT instances | <= 25% | 0% | 0% | 0% | 0% | `make targets` |
+| starting utilization | 54% | 54.09% | 54.09% | 48.89% in the outline sized at 54% for the RTL-freeze netlist (recorded) | release 1.2's | `make check`, `make targets` |
+| die area | <= 26,470 um2 | 26,469.5 um2 (205.956 x 128.520 um, 1.60:1) | the same | the same (outline, pins and pin order frozen) | the same | sign-off goals and `frozen` |
+| size | about 50,000 cells (limit 100,000) | 65,142 synthesized, 77,307 after layout | 64,881 synthesized, 77,486 after the ECO | 62,669 synthesized, 69,844 after layout | 62,371 synthesized, 70,246 after the ECOs | synthesis, sign-off |
+| throughput, all lanes at 12.5 Gb/s | >= 138.0 Gb/s | 138.79 Gb/s | 138.79 Gb/s | 138.79 Gb/s | 138.79 Gb/s | bench workload, sign-off goals |
+| row latency | <= 8 cycles | 3 | 3 | 3 | 3 | bench |
+| coverage | 90% lines and branches | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | 99.7%, 99.3% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (28 of 30 with the bench of release 1.1) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; draws with seeds 2, 3 and 4: 29/20, 29/18, 26/18 | sign-off, run b01 |
+| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | pass, 0 | pass, 0 | pass, 0 | sign-off |
+| scan | 16 chains | 16 chains of 937 or 938 flops, 7 lockup latches | 15 of 939 and one of 938, 7 lockup latches | 16 chains of 938 or 939 flops, 5 lockup latches | 16 chains of 939 flops, 5 lockup latches | `make check`, `make scan-sim` |
+| hand-off views | read back | within 0.8 ps of the block (runs v02, s05) | within 0.8 ps | within 1.1 ps; abstract LEF equal to release 1.0's | within 1.1 ps; abstract LEF equal to release 1.2's | `make views-check`, `cmp` |
 
 Timing is flat: the block is one level, so its own timing is the flat
 timing. Figures on paths that touch the SRAMs rest on their typical-only
 timing view and are estimates, as are the SRAM power and the IR drop.
+
+## What release 1.3 changes
+
+* **Read pointer.** The read pointer's written test and the row-completion
+  count compared six bits of a lane's 7-bit write count, so a lane that had
+  written the row 63 ahead of the read row read as empty and `ALIGN_ERROR`
+  rose one row early. The RTL fix (`eco/release_1_3/rtl.patch`) is brought
+  into the routed release 1.2 by the functional ECO flow of release 1.1, with
+  more random patterns, the changed instance named, the new cells placed again
+  and sized for setup before they are routed, and a second route on the
+  run-time SRAM abstract (run f01). Sign-off's `equiv` proves the final
+  netlist equal to the fixed RTL's synthesis, and no release 1.2 cell is moved
+  or resized.
+* **Hold margin.** Release 1.2 met hold at FF by 4.5 ps. A chip that times the
+  block flat reads hold inside a block 4 to 6 ps worse than the block alone,
+  so release 1.3 mends hold to 10 ps on the flow's timer with new delay cells
+  only, and sign-off reads at least 10.1 ps on every class of end (runs h01
+  and f01). No timing exception was added.
+* **Tests.** The bench's new `limits` run tests the receive framers' lock
+  rules on lanes chosen at random, the slot map at every M, status reads
+  racing requests, queues that stay full and the deskew buffer at 63 and 64
+  rows ahead; it found the read pointer fault (run b01).
+* **Sign-off's `rtl` check.** Its proof step was cut off by a time-out and
+  left about 700 compare points to random cycles. With `patience = 2` in
+  every configuration it finished in runs q01 and f01, and 96 points were
+  left; in run s07, with three DRC draws beside it, it was cut off again
+  (686 points), so a release run's `rtl` check must have the machine to
+  itself.
 
 ## How release 1.2 saves area and power
 
@@ -106,34 +143,45 @@ so release 1.2 goes without it (run t01).
 Nothing is open in `signoff/pending`. These points are open or were noticed
 and left as they are:
 
+* Release 1.3 is not released. One `make signoff` of all four releases from
+  a clean clone beside the lock and `signoff run --release` on the four
+  configurations were not run; together they take about seven hours. `make signoff-1.3` builds and signs off release
+  1.3 and the release 1.2 layout under it in about an hour and a half.
+* Release 1.3's setup slack at SS is +21.1 ps, against +50.6 ps in release
+  1.2, on the read pointer's loop that its functional ECO placed and sized
+  anew. The ECO's own sizing could not reach its 20 ps margin on the routed
+  layout (+8.7 ps before the last session, +20.9 ps after it on the flow's
+  timer).
+* The functional ECO copies 901 cells for a change of a few gates, because
+  everything behind the read pointer's written test is taken from the new
+  synthesis. Five release nets had no net of their function in the routed
+  netlist, so their cones were copied. The ECO flow is checked by sign-off's
+  `equiv` and by the script's own comparison over four draws, not by a
+  proof of its own.
+* The 63-rows-ahead case depends on timing: it fails on the old RTL only
+  with the trailing lane among lanes 0 to 5 and its words 0.3 word periods
+  ahead. Several mutant survivors rest on written arguments, and mutant 1 of
+  the seed-4 draw has no test (run b01, bench README).
 * DRC has seen 219 of the die's 273 windows of the release 1.2 layout in
-  thirteen draws (run w01); 54 windows were in no draw, most of them over
-  the SRAM row and in the south-east corner. Random draws found three to
-  nine new windows each from the seventh on, and the command offers no way
+  thirteen draws (run w01) and 173 of release 1.3's in six (run w02); the
+  windows in no draw lie mostly over the SRAM row. The command offers no way
   to choose a window.
-* Release 1.2's worst hold slack is +4.5 ps, on receive inputs in shift mode
-  at FF, against +17.5 ps in release 1.1, because hold is now mended to 3 ps
-  on sign-off's own timing rather than padded to 15 ps. Inside the block the
-  worst is +5.6 ps on a scan hop in shift mode and +22.5 ps in func mode
-  (release run of release 1.2). A chip that times the block flat reads its
-  inside anew; no chip-level timing was run here.
-* Sign-off's `rtl` check now leaves about 710 of 46,800 compare points to
-  its random cycles instead of its proof, on each release, where the release
-  runs of release 1.1 left 96 on the same release 1.0 DEF. The check passes;
-  the cause was not looked into.
+* Release 1.3 keeps 10.1 ps of hold at FF; flat chip timing was not run
+  here, so the 4 to 6 ps that it may take come from the tool's notes, not
+  from this block.
 * Of the recovery candidates, three were not tried for release 1.2: removing
   repair buffers that routing left without a purpose, smaller or slower clock
   buffers, and power recovery after routing. Sizing for power ran at global
   route only.
-* Release 1.2 starts at 48.89% utilization, not 54%, because the recovery
-  lays a smaller netlist into the outline frozen at RTL freeze. The floorplan
-  and targets checks record the figure for release 1.2 instead of bounding it.
+* Releases 1.2 and 1.3 start at 48.89% utilization, not 54%, because the
+  recovery lays a smaller netlist into the outline frozen at RTL freeze. The
+  floorplan and targets checks record the figure instead of bounding it.
 * Three mutants of the sign-off draw survive (10, 15 and 95), on written
-  arguments in the testbench README. A second draw (`--seed 2`) caught only
-  24 of 30 and 16 of 20, and six of its ten survivors sit in the receive
-  lane's lock and scrambler-state logic (`sync_count`, `locked_next`,
-  `lose_state`), which is thinly tested. The bench is locked for release
-  1.2.
+  arguments in the testbench README.
+* Sign-off's `rtl` check leaves 96 compare points, the transmit lanes' ready
+  flags, to random cycles when its proof step finishes; their cause was not
+  looked into. Under load the step can still be cut off (686 points in run
+  s07), and its time-out was not read from the command.
 * Inherited from release 1.1: its ECO's 100 hold buffers sit on scan links,
   and the worst data slew after it is 296 ps against 320 ps on a new gate.
 * Inherited from release 1.0: the router reaches the SRAM pins on a run-time
@@ -148,11 +196,12 @@ The design review table is `doc/design_review.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds the SRAM simulation model |
 | `tb/` | the self-checking top-level testbench and its README |
 | `model/` | the Python reference model, the cycle model and two Murphi models |
+| `eco/` | the patches of releases 1.1 and 1.3 on the sources of the release before them, with their design files |
 | `constraints/` | the SDC of both modes, and release 1.2's func-mode hold exception on the scan inputs |
-| `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing, ECO) |
+| `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing, ECOs) |
 | `scripts/` | the project's own checks (floorplan and scan targets, PHY pin orders, clock and area targets, scan shift, views read-back) and the generators of the document tables and pictures |
 | `tests/` | test inputs that the project writes (`cases/`) and small benches of the own checks |
-| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.2, the specification's limits, the own targets and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the specification's limits, the own targets and the pending list |
 | `doc/` | the specification, interface, integration notes, design review, and the generated skew schedule, hold-buffer and PHY pin-order tables |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
@@ -172,7 +221,7 @@ release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: model tests, lock, design and bench checks, the ECO's bench on its patched sources, the placement of release 1.2, floorplan check, scan enable proof and its bad inputs, equivalence, early sign-off and the four-state simulation |
+| `make test` | the test command of CI: model tests, lock, design and bench checks, the benches of releases 1.1 and 1.3 on their patched sources, the `limits` case on the old and new RTL, the placement of release 1.2, floorplan check, scan enable proof and its bad inputs, equivalence, early sign-off and the four-state simulation |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make route`, `make eco`, `make gds` | the later layout stages: clock tree, routing, the repair stage on the routed database, and the final database with its GDS |
 | `make check` | the floorplan, scan and PHY pin-order check of the placed (and, once built, the final) DEF |
@@ -188,7 +237,13 @@ release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
 | `make eco-source`, `make eco-synth` | the sources of release 1.1, patched from `eco/lane_lock_lost/` in the ECO's build folder, and their synthesis |
 | `make eco-lane-lock-lost` | the ECO on the routed release 1.0 database: patch, placement of the new cells, routing of the touched nets, repair and GDS |
 | `make eco-check`, `make eco-scan-sim`, `make eco-targets`, `make eco-xcheck`, `make eco-views`, `make eco-views-check` | the own checks and the hand-off views of the ECO |
-| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0, the whole sign-off of all three (with `--record`), each with its own checks and the Murphi models beside it |
+| `make source-1.3`, `make synth-1.3`, `make patch-1.3` | the sources of release 1.3, patched from `eco/release_1_3/` on those of release 1.1, their synthesis, and the patch that release 1.2 lacks |
+| `make layout-1.3` | release 1.3's layout: the functional ECO on the routed release 1.2 (patch, placement and setup repair of the new cells, route, second route on the SRAM abstracts) and the hold ECO, with GDS |
+| `make views-1.3`, `make views-check-1.3`, `make check-1.3`, `make scan-sim-1.3`, `make targets-1.3`, `make xcheck-1.3`, `make scan-enable-check-1.3` | release 1.3's views and own checks |
+| `make hold-classes-1.3`, `make hold-compare-1.3` | hold at FF by class of end from release 1.3's sign-off run, which fails under 8 ps, and the flow's hold against it |
+| `make bench-1.3`, `make limits-case` | release 1.3's model tests and bench, and the `limits` run on the release 1.1 RTL, where it must fail, and on release 1.3's, where it must pass |
+| `make signoff-1.3` | release 1.2's layout and views, release 1.3's layout and views, the whole sign-off of release 1.3 (with `--record`) and its own checks; about an hour and a half |
+| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the whole sign-off of all four (with `--record`), each with its own checks and the Murphi models beside it |
 
 The final routed database of release 1.2 is
 `build/kufstein_gbx_1_2/orfs/results/asap7/kufstein_gbx/base/6_final.odb`,
@@ -198,5 +253,6 @@ with its SPEF beside it and its DEF, GDS, netlist and SDC as
 `kufstein_gbx_func_SS.lib`, `kufstein_gbx_func_FF.lib`,
 `kufstein_gbx_shift_SS.lib`, `kufstein_gbx_shift_FF.lib`, `kufstein_gbx.v`,
 `kufstein_gbx.spef`, `kufstein_gbx_func.sdc` and `kufstein_gbx_shift.sdc`.
-None of them is committed. Releases 1.0 and 1.1 write the same files to
-`build/kufstein_gbx/` and `build/kufstein_gbx_lane_lock_lost/`.
+None of them is committed. Releases 1.0, 1.1 and 1.3 write the same files to
+`build/kufstein_gbx/`, `build/kufstein_gbx_lane_lock_lost/` and
+`build/kufstein_gbx_1_3/` (`make views-1.3` for release 1.3).
