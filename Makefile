@@ -422,15 +422,31 @@ define release_abstract
 	  || { echo "== release $(2)'s abstract LEF differs from release 1.0's"; status=1; }
 endef
 
-# release 1.3's sign-off run, own checks, hold by class and flow correlation,
-# with status set by the calling recipe
-define signoff_1_3
-	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
-	signoff run signoff/$(DESIGN)_1_3.toml --record --out $(R13_SIGNOFF) || status=1; \
+# Flags of the sign-off runs of make signoff and make signoff-1.3:
+# --record writes their figures to runs/signoff.csv; a release run gives
+# SIGNOFF_FLAGS=--release, which applies the release bars and compares the
+# figures with that file.
+SIGNOFF_FLAGS := --record
+
+# hold by class and flow correlation from release 1.3's sign-off run, with
+# status set by the calling recipe
+define hold_1_3
 	echo "== hold-classes-1.3"; $(MAKE) --no-print-directory hold-classes-1.3 || { echo "== hold-classes-1.3 FAILED"; status=1; }; \
 	echo "== hold-compare-1.3"; $(MAKE) --no-print-directory hold-compare-1.3 || { echo "== hold-compare-1.3 FAILED"; status=1; }
 endef
 
+# $(1): the background jobs to wait for, as name:pid, with status set by the
+# calling recipe
+define wait_parts
+	for part in $(1); do \
+	  wait $${part#*:} && echo "== $${part%:*} passed" || { echo "== $${part%:*} FAILED, see $(SIGNOFF_LOGS)/$${part%:*}.log"; status=1; }; \
+	done
+endef
+
+# The own checks and the models run first, two releases' checks at a time
+# (1.0 with 1.2, then 1.1 and 1.3, which stand on them), and each sign-off
+# run then has the machine to itself: beside other work, the proof step of
+# its rtl check can be cut off by its time-out (runs/q01.rst).
 signoff:
 	$(MAKE) --no-print-directory eco-source source-1.3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
@@ -448,19 +464,22 @@ signoff:
 	$(call release_def,$(BUILD_1_0)/final.def,$(RELEASE_DEF_SHA256),1.0); \
 	$(call release_def,$(ECO_BUILD)/final.def,$(ECO_DEF_SHA256),1.1); \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
+	echo "== own checks and models, logs in $(SIGNOFF_LOGS)"; \
 	( $(MAKE) --no-print-directory model > $(SIGNOFF_LOGS)/model.log 2>&1 ) & model=$$!; \
 	( $(call own_checks,checks_1_0,RELEASE=1.0,$(SIGNOFF_OWN_CHECKS)) ) & checks_1_0=$$!; \
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/full || status=1; \
-	( $(call own_checks,checks_1_1,,$(SIGNOFF_ECO_CHECKS)) ) & checks_1_1=$$!; \
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --record --out build/signoff/$(ECO_NAME) || status=1; \
 	( $(call own_checks,checks_1_2,RELEASE=1.2,$(filter-out hold-compare,$(SIGNOFF_1_2_CHECKS))) ) & checks_1_2=$$!; \
-	signoff run signoff/$(DESIGN)_1_2.toml --record --out build/signoff/$(DESIGN)_1_2 || status=1; \
-	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
-	$(signoff_1_3); \
-	for part in checks_1_0:$$checks_1_0 checks_1_1:$$checks_1_1 checks_1_2:$$checks_1_2 checks_1_3:$$checks_1_3 model:$$model; do \
-	  wait $${part#*:} && echo "== $${part%:*} passed" || { echo "== $${part%:*} FAILED, see $(SIGNOFF_LOGS)/$${part%:*}.log"; status=1; }; \
-	done; \
+	$(call wait_parts,checks_1_0:$$checks_1_0 checks_1_2:$$checks_1_2); \
+	( $(call own_checks,checks_1_1,,$(SIGNOFF_ECO_CHECKS)) ) & checks_1_1=$$!; \
+	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
+	$(call wait_parts,checks_1_1:$$checks_1_1 checks_1_3:$$checks_1_3 model:$$model); \
 	tail -6 $(SIGNOFF_LOGS)/model.log; \
+	echo "== sign-off runs ($(SIGNOFF_FLAGS)), one at a time"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
+	signoff run signoff/$(DESIGN)_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1_2 || status=1; \
+	signoff run signoff/$(DESIGN)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
+	$(hold_1_3); \
 	exit $$status
 
 signoff-1.3:
@@ -473,8 +492,12 @@ signoff-1.3:
 	cmp $(BUILD_1_2)/views/$(DESIGN).lef $(R13_BUILD)/views/$(DESIGN).lef && echo "release 1.3's abstract LEF equals release 1.2's" \
 	  || { echo "== release 1.3's abstract LEF differs from release 1.2's"; status=1; }; \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
-	$(signoff_1_3); \
-	wait $$checks_1_3 && echo "== checks_1_3 passed" || { echo "== checks_1_3 FAILED, see $(SIGNOFF_LOGS)/checks_1_3.log"; status=1; }; \
+	echo "== own checks, logs in $(SIGNOFF_LOGS)"; \
+	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
+	$(call wait_parts,checks_1_3:$$checks_1_3); \
+	echo "== sign-off run ($(SIGNOFF_FLAGS))"; \
+	signoff run signoff/$(DESIGN)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	$(hold_1_3); \
 	exit $$status
 
 # functional ECO "lane lock lost" on the routed 1.0 database

@@ -242,8 +242,8 @@ release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
 | `make views-1.3`, `make views-check-1.3`, `make check-1.3`, `make scan-sim-1.3`, `make targets-1.3`, `make xcheck-1.3`, `make scan-enable-check-1.3` | release 1.3's views and own checks |
 | `make hold-classes-1.3`, `make hold-compare-1.3` | hold at FF by class of end from release 1.3's sign-off run, which fails under 8 ps, and the flow's hold against it |
 | `make bench-1.3`, `make limits-case` | release 1.3's model tests and bench, and the `limits` run on the release 1.1 RTL, where it must fail, and on release 1.3's, where it must pass |
-| `make signoff-1.3` | release 1.2's layout and views, release 1.3's layout and views, the whole sign-off of release 1.3 (with `--record`) and its own checks; about an hour and a half |
-| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the whole sign-off of all four (with `--record`), each with its own checks and the Murphi models beside it |
+| `make signoff-1.3` | release 1.2's layout and views, release 1.3's layout and views, release 1.3's own checks and then its whole sign-off (with `--record`, or the flags in `SIGNOFF_FLAGS`); about an hour and a half |
+| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the own checks of all four and the Murphi models, and then the whole sign-off of each, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them the release runs) |
 
 The final routed database of release 1.2 is
 `build/kufstein_gbx_1_2/orfs/results/asap7/kufstein_gbx/base/6_final.odb`,
