@@ -1184,3 +1184,12 @@ Its sign-off configuration, ``signoff/kufstein_gbx_1_3.toml``, keeps release
 Its frozen table compares the layout with release 1.2's DEF and keeps the
 ports, pins, pin order, outline, placement and clock tree, except for the new
 register and the removed gates of the old pointer logic.
+
+The configurations of the earlier releases keep the benches that they were
+released with. Release 1.0's reads ``tb/`` and ``rtl/`` as committed, and
+those of releases 1.1 and 1.2 read the copy that ``make eco-source`` patches
+from ``eco/lane_lock_lost/`` (``eco/lane_lock_lost/design.json``). Release
+1.3's bench changes are a further patch, ``eco/release_1_3/tb.patch``, applied
+only to release 1.3's own copy (``eco/release_1_3/design.json``), so the
+``limits`` run is not part of the benches of releases 1.0 to 1.2, whose
+sign-off runs therefore pass on the RTL that carries the fault.
