@@ -704,7 +704,8 @@ order from ``build/kufstein_gbx_1_3/scan_chains.rpt``.
 Release 1.3 keeps at least 8 ps of hold at FF on every timed end in both
 modes, so that flat chip timing, which read hold inside a block 4 to 6 ps
 worse than the block alone, still finds 2 ps. Its sign-off runs (runs f01
-and s07, on the same DEF) read these worst hold slacks at FF:
+and s07, and the release run of run s08, on the same DEF) read these worst
+hold slacks at FF:
 
 .. list-table::
    :header-rows: 1

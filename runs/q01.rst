@@ -84,6 +84,10 @@ So load does decide, once the time-out is doubled, and a release run's
 ``rtl`` check must have the machine to itself, with no DRC draw, CI or other
 sign-off beside it.
 
+Run s08 then ran ``make signoff`` with its own checks first and its four
+sign-off runs one at a time, nothing beside them: every ``rtl`` check left 96
+points, on releases 1.0 to 1.3 (``runs/s08.rst``).
+
 Not checked
 -----------
 

@@ -58,3 +58,4 @@ b01,2026-12-21,78312b1,release 1.3 bench and mutant draws (sources only),,,,n/a,
 f01,2026-12-21,f4a7cec,release 1.3 layout (functional and hold ECOs on release 1.2) and whole sign-off,21.1,0.0,10.1,n/a,0,10647.3,70246,"29 checks pass and record fails, since the run had no --record; the bench sources were rebuilt during the run; see f01.rst"
 w02,2026-12-21,76042e3,DRC draws with seeds 2 to 6 (release 1.3 layout of f01 and s07),,,,n/a,0,,,"five further draws pass with no judged marker; 173 distinct windows of 273 in six draws; see w02.rst"
 s07,2026-12-21,76042e3,make signoff-1.3 (release 1.2 layout current and release 1.3 built; clean clone beside the lock),21.1,0.0,10.1,n/a,0,10647.3,70246,"SIGNOFF PASS for 1.3 (29 checks) with lock passing and the release 1.2 DEF as released; every own check of 1.3 passed; see s07.rst"
+s08,2026-12-21,977adac,make signoff SIGNOFF_FLAGS=--release (all four releases from an empty build; clean clone beside the lock),21.1,0.0,10.1,n/a,0,10647.3,70246,"release runs: SIGNOFF PASS for 1.0 (29 checks), 1.1, 1.2 and 1.3 (30 each) with lock and record passing; DEFs of 1.0 to 1.2 as released and 1.3 as in s07; every own check passed; rtl left 96 points in each run; the Murphi models failed for want of rumur and passed after it was installed; see s08.rst"

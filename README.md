@@ -15,22 +15,24 @@ middle and the cells that its two ECOs added to release 1.2 in orange: the
 new read pointer logic south-west of the SRAM row and delay cells for hold,
 most of them at the receive inputs on the south edge (run f01).
 
-**Status: release 1.3 is built and signed off, not yet released.** Release
-1.3 fixes a fault of the deskew read pointer that releases 1.0 to 1.2 carry,
-keeps at least 8 ps of hold at FF on every timed end in both modes, and adds
-tests of the receive lane's lock logic. It is release 1.2's layout with two
-ECOs: the read pointer fix as a functional ECO, and a hold ECO. `make
-signoff-1.3`, from a clean clone that sees the lock (run s07, commit
-`76042e3`), built release 1.3 on a release 1.2 layout that came out byte for
-byte as released, and ended with SIGNOFF PASS; every own check of release
-1.3 passed. Six DRC draws on release 1.3 found no marker in 173 of the
-die's 273 windows (run w02). The release runs are not done: one `make
-signoff` of all four releases from a clean clone and `signoff run
---release` on the four configurations remain, so release 1.2 (commit
-`5cb6282`) is still the released block. `signoff/pending` is empty. The
-records are `runs/s07.rst`, `runs/f01.rst`, `runs/h01.rst`, `runs/b01.rst`,
-`runs/q01.rst` and `runs/w02.rst`, and the figures below come from run s07
-unless another run is named.
+**Status: release 1.3 is released** (commit `977adac`; later commits
+change records and documents only). Release 1.3 fixes a fault of the deskew
+read pointer that releases 1.0 to 1.2 carry, keeps at least 8 ps of hold at
+FF on every timed end in both modes, and adds tests of the receive lane's
+lock logic. It is release 1.2's layout with two ECOs: the read pointer fix
+as a functional ECO, and a hold ECO. One `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of `977adac` beside the lock,
+with an empty build folder (run s08), rebuilt releases 1.0, 1.1 and 1.2 byte
+for byte, built release 1.3 as in runs f01 and s07, passed every own check,
+and made the release runs of all four configurations, one at a time: each
+ended with SIGNOFF PASS, with `lock` and `record` passing. The Murphi models
+failed in that run only because the replaced machine lacked the `rumur`
+package, and passed once it was installed. Six DRC draws on release 1.3
+found no marker in 173 of the die's 273 windows (run w02). `signoff/pending`
+is empty. The records are `runs/s08.rst`, `runs/s07.rst`, `runs/f01.rst`,
+`runs/h01.rst`, `runs/b01.rst`, `runs/q01.rst` and `runs/w02.rst`, and the
+figures below come from commit `977adac` (run s08, whose release 1.3 figures
+equal those of runs f01 and s07) unless another run is named.
 
 ## Releases
 
@@ -41,7 +43,7 @@ A release is named by its commit; the repository carries no tags.
 | 1.0 | `8598517` | `make signoff` run s03 (clean clone of `7d40029`, which differs in documents only), `signoff run --release` on `8598517`, and `make signoff` run s04 on `8598517` (`runs/s03.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | first release |
 | 1.1 | `7d36d74` | `make signoff` run s05 (clean clone of `e42fadc`, which lacks the ECO's views target and two of its own checks, run afterwards, and differs in documents), and `signoff run --release` on both configurations on `7d36d74` (`runs/s05.rst`); rebuilt byte for byte and signed off again under the release bars, with `lock`, in run s06 | `LANE_LOCK_LOST` at `0x114`, by an ECO on the routed release 1.0 (`eco/lane_lock_lost/`, `runs/e02.rst`); shift-mode timing models; testbench cases for two surviving mutants |
 | 1.2 | `5cb6282` | `make signoff` run s06 (clean clone of `e1326c0`, beside the lock, which differs in records, documents and make targets that the layouts do not use), `signoff run --release` on the three configurations on `5cb6282` in that clone, and the DRC draws of run w01 (`runs/s06.rst`, `runs/w01.rst`) | a new layout of the release 1.1 function for area and power (`flow/config_1_2.mk`, `runs/m01.rst`, `runs/t01.rst`, `runs/t02.rst`) |
-| 1.3 | not released | `make signoff-1.3` run s07 (clean clone of `76042e3`, beside the lock); no release run yet | the read pointer fix, by a functional ECO on the routed release 1.2 (`eco/release_1_3/`, `runs/f01.rst`), a hold ECO to 8 ps at FF (`runs/h01.rst`), the `limits` bench run (`runs/b01.rst`) and `patience = 2`, with which sign-off's `rtl` check can finish its proof step and leave 96 compare points to random cycles instead of about 700 (`runs/q01.rst`) |
+| 1.3 | `977adac` | `make signoff SIGNOFF_FLAGS=--release` run s08 (clean clone of `977adac`, beside the lock, empty build folder), whose sign-off runs are the release runs of all four configurations, and the DRC draws of run w02 (`runs/s08.rst`, `runs/w02.rst`); `make signoff-1.3` run s07 before it | the read pointer fix, by a functional ECO on the routed release 1.2 (`eco/release_1_3/`, `runs/f01.rst`), a hold ECO to 8 ps at FF (`runs/h01.rst`), the `limits` bench run (`runs/b01.rst`) and `patience = 2`, with which sign-off's `rtl` check can finish its proof step and leave 96 compare points to random cycles instead of about 700 (`runs/q01.rst`) |
 
 Releases 1.0, 1.1 and 1.2 raise `ALIGN_ERROR` one row early when a lane is
 63 rows ahead of the read row. That state needs more than the 48 words of
@@ -50,14 +52,16 @@ their requests for as long (`doc/interface.rst`, Core registers).
 
 ## Targets and results
 
-The release 1.3 figures come from run s07 (`make signoff-1.3` in a clean
-clone of `76042e3`), whose layout is that of run f01; the release 1.2
+The release 1.3 figures come from run s08 (`make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of `977adac`), whose release 1.3
+layout and sign-off figures equal those of runs f01 and s07; the release 1.2
 figures from run s06, whose release 1.2 layout and sign-off figures equal
 those of run t02. The release 1.0 figures come from run s03 and those of
-release 1.1 from the ECO part of run s05. Runs s05 and s06 rebuilt the DEFs
-of releases 1.0 and 1.1 byte for byte, and run s07 that of release 1.2.
+release 1.1 from the ECO part of run s05. Runs s05, s06 and s08 rebuilt the
+DEFs of releases 1.0 and 1.1 byte for byte, and runs s07 and s08 that of
+release 1.2.
 
-| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Release 1.3 (s07) | Source |
+| Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Release 1.3 (s08) | Source |
 |---|---|---|---|---|---|---|
 | core clock | 931 ps | met at SS, TT and FF in func and shift | the same | the same | the same | sign-off, slack 42 of 42 |
 | setup slack, 5% OCV, 28 ps uncertainty | >= 0 | +20.1 ps (func SS, `tx_req[1]`) | +22.3 ps | +50.6 ps (func SS) | +21.1 ps (func SS, into the read pointer's credits) | sign-off |
@@ -111,8 +115,8 @@ timing view and are estimates, as are the SRAM power and the IR drop.
   left about 700 compare points to random cycles. With `patience = 2` in
   every configuration it finished in runs q01 and f01, and 96 points were
   left; in run s07, with three DRC draws beside it, it was cut off again
-  (686 points), so a release run's `rtl` check must have the machine to
-  itself.
+  (686 points). `make signoff` now runs the own checks first and each
+  sign-off run alone, and in run s08 every release's `rtl` check left 96.
 
 ## How release 1.2 saves area and power
 
@@ -143,10 +147,9 @@ so release 1.2 goes without it (run t01).
 Nothing is open in `signoff/pending`. These points are open or were noticed
 and left as they are:
 
-* Release 1.3 is not released. One `make signoff` of all four releases from
-  a clean clone beside the lock and `signoff run --release` on the four
-  configurations were not run; together they take about seven hours. `make signoff-1.3` builds and signs off release
-  1.3 and the release 1.2 layout under it in about an hour and a half.
+* The Murphi models need the Debian package `rumur`, which `make signoff`
+  does not install; on a fresh machine the target fails at `model` until it
+  is installed (run s08).
 * Release 1.3's setup slack at SS is +21.1 ps, against +50.6 ps in release
   1.2, on the read pointer's loop that its functional ECO placed and sized
   anew. The ECO's own sizing could not reach its 20 ps margin on the routed
@@ -178,10 +181,13 @@ and left as they are:
   floorplan and targets checks record the figure instead of bounding it.
 * Three mutants of the sign-off draw survive (10, 15 and 95), on written
   arguments in the testbench README.
-* Sign-off's `rtl` check leaves 96 compare points, the transmit lanes' ready
-  flags, to random cycles when its proof step finishes; their cause was not
-  looked into. Under load the step can still be cut off (686 points in run
-  s07), and its time-out was not read from the command.
+* Sign-off's `rtl` check leaves 96 compare points, the transmit lanes'
+  `ready_ones` population counts, to random cycles when its proof step
+  finishes (every release run of run s08). That the adder trees are the cause
+  is read from the RTL, not from the proof's log. Under load the step can
+  still be cut off (686 points in run s07), so `make signoff` gives each
+  sign-off run the machine to itself; the time-out was not read from the
+  command.
 * Inherited from release 1.1: its ECO's 100 hold buffers sit on scan links,
   and the worst data slew after it is 296 ps against 320 ps on a new gate.
 * Inherited from release 1.0: the router reaches the SRAM pins on a run-time
