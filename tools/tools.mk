@@ -33,7 +33,7 @@ LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) HOLD_R
 # Release 1.2's hold repair mends only the ends that miss their margin. By
 # default the layout tool's repair also pads ends that meet it: release 1.0's
 # post-route stage added 1,903 hold buffers where 56 ends missed (run m01).
-HOLD_REPAIR_ARGS = $(if $(filter 1.2,$(RELEASE)),-hold_missed_only)
+HOLD_REPAIR_ARGS = $(if $(filter 1.2 2.0,$(RELEASE)),-hold_missed_only)
 
 # $(1): script, with the layout tool's command line
 define run_layout
