@@ -1,46 +1,61 @@
-DESIGN := kufstein_gbx
+BLOCK := kufstein_gbx
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # layouts
-# Targets build release 1.2 unless RELEASE=1.0 is given. Release 1.0 is the
-# database on which the release 1.1 ECO is made, and its settings stay as
-# they were, so that its DEF does not move.
+# Targets build release 1.2 unless RELEASE=1.0 or RELEASE=2.0 is given.
+# Release 1.0 is the database on which the release 1.1 ECO is made, and its
+# settings stay as they were, so that its DEF does not move. RELEASE=2.0 is
+# the sixteen-lane derivative kufstein_gbx16.
 RELEASE ?= 1.2
+DESIGN := $(if $(filter 2.0,$(RELEASE)),kufstein_gbx16,$(BLOCK))
 RTL_1_0 := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
-BUILD_1_0 := $(CURDIR)/build/$(DESIGN)
-SOURCE_1_1 := build/$(DESIGN)_lane_lock_lost/source
+BUILD_1_0 := $(CURDIR)/build/$(BLOCK)
+SOURCE_1_1 := build/$(BLOCK)_lane_lock_lost/source
+SOURCE_2_0 := build/kufstein_gbx16/source
+RTL_2_0 := $(RTL_1_0:rtl/$(BLOCK).sv=rtl/kufstein_gbx16.sv)
 
 ifeq ($(RELEASE),1.0)
-BUILD_NAME := $(DESIGN)
+BUILD_NAME := $(BLOCK)
 RTL := $(RTL_1_0)
-SDC := constraints/$(DESIGN).sdc
+SDC := constraints/$(BLOCK).sdc
 FLOW_CONFIG := flow/config.mk
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-TARGETS_FILE := signoff/$(DESIGN).targets.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+TARGETS_FILE := signoff/$(BLOCK).targets.toml
 SYNTHESIS_FRACTIONAL :=
 EXTRACTION := layout
 RTL_SOURCE_DONE :=
 else ifeq ($(RELEASE),1.2)
-BUILD_NAME := $(DESIGN)_1_2
+BUILD_NAME := $(BLOCK)_1_2
 RTL := $(addprefix $(SOURCE_1_1)/,$(RTL_1_0))
-SDC := build/$(BUILD_NAME)/$(DESIGN).sdc
-SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
+SDC := build/$(BUILD_NAME)/$(BLOCK).sdc
+SDC_SOURCES := constraints/$(BLOCK).sdc constraints/$(BLOCK)_scan.sdc
 FLOW_CONFIG := flow/config_1_2.mk
-SIGNOFF_CONFIG := signoff/$(DESIGN)_1_2.toml
-TARGETS_FILE := signoff/$(DESIGN)_1_2.targets.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK)_1_2.toml
+TARGETS_FILE := signoff/$(BLOCK)_1_2.targets.toml
 SYNTHESIS_FRACTIONAL := 1
 EXTRACTION := signoff
 RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_1_1)/source.done
+else ifeq ($(RELEASE),2.0)
+BUILD_NAME := $(DESIGN)
+RTL := $(addprefix $(SOURCE_2_0)/,$(RTL_2_0))
+SDC := build/$(BUILD_NAME)/$(DESIGN).sdc
+SDC_SOURCES := constraints/$(BLOCK).sdc constraints/$(BLOCK)_scan.sdc
+FLOW_CONFIG := flow/config_gbx16.mk
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+TARGETS_FILE := signoff/$(DESIGN).targets.toml
+SYNTHESIS_FRACTIONAL := 1
+EXTRACTION := signoff
+RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_2_0)/source.done
 else
-$(error RELEASE must be 1.0 or 1.2)
+$(error RELEASE must be 1.0, 1.2 or 2.0)
 endif
 
 BUILD := $(CURDIR)/build/$(BUILD_NAME)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-BASE_SDC := constraints/$(DESIGN).sdc
+BASE_SDC := constraints/$(BLOCK).sdc
 SYNTHESIS_SDC := $(BASE_SDC)
-FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 2.0,$(RELEASE)),flow/config_1_2.mk) $(FLOW_CONFIG))
 SIGNOFF_MODE ?= func
 
 ORFS_WORK := $(BUILD)/orfs
@@ -62,7 +77,7 @@ outline: $(NETLIST)
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
-GRT_SCRIPTS := $(if $(filter 1.2,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
+GRT_SCRIPTS := $(if $(filter 1.2 2.0,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
 CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 all: place
@@ -209,7 +224,7 @@ endif
 # both corners loaded, the port budgets of the fast corner counted from
 # another register's clock, which read a receive input's hold 6 ps better
 # than a session of the fast corner alone (run m03).
-ECO_SESSIONS := $(if $(filter 1.2,$(RELEASE)),fast slow,both)
+ECO_SESSIONS := $(if $(filter 1.2 2.0,$(RELEASE)),fast slow,both)
 
 # ECO on the routed database: nets left with router violations routed again,
 # then hold, slew and capacitance misses mended one mode at a time, each on
@@ -228,10 +243,10 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	  || { tail -5 $(BUILD)/route_extract.log; exit 1; }
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	for mode in func shift; do for corners in $(ECO_SESSIONS); do \
-	  session=$${mode}$(if $(filter 1.2,$(RELEASE)),_$${corners}); \
+	  session=$${mode}$(if $(filter 1.2 2.0,$(RELEASE)),_$${corners}); \
 	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$session.spef,$(BUILD)/eco_extract_$$session.log) || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$session \
-	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2,$(RELEASE)),CORNERS=$$corners) || exit 1; \
+	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2 2.0,$(RELEASE)),CORNERS=$$corners) || exit 1; \
 	done; done
 	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,$(BUILD)/eco_extract.log)
 	$(call stage_timing,eco,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,1)
@@ -364,7 +379,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
 	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) --release $(RELEASE) \
-	  --last-stage "$(if $(filter 1.2,$(RELEASE)),post-route repair$(comma) each mode and corner in a session of its own,ECO on the routed database$(comma) both modes)" \
+	  --last-stage "$(if $(filter 1.2 2.0,$(RELEASE)),post-route repair$(comma) each mode and corner in a session of its own,ECO on the routed database$(comma) both modes)" \
 	  --stage "floorplan and placement repair" $(DOC_TABLES)/cells_3_place.tsv \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
@@ -418,7 +433,7 @@ endef
 
 # $(1): abstract LEF to compare with release 1.0's, $(2): release
 define release_abstract
-	cmp $(BUILD_1_0)/views/$(DESIGN).lef $(1) && echo "release $(2)'s abstract LEF equals release 1.0's" \
+	cmp $(BUILD_1_0)/views/$(BLOCK).lef $(1) && echo "release $(2)'s abstract LEF equals release 1.0's" \
 	  || { echo "== release $(2)'s abstract LEF differs from release 1.0's"; status=1; }
 endef
 
@@ -459,8 +474,8 @@ signoff:
 	exit $$status
 	@status=0; \
 	echo "== abstracts and release DEFs"; \
-	$(call release_abstract,$(BUILD_1_2)/views/$(DESIGN).lef,1.2); \
-	$(call release_abstract,$(R13_BUILD)/views/$(DESIGN).lef,1.3); \
+	$(call release_abstract,$(BUILD_1_2)/views/$(BLOCK).lef,1.2); \
+	$(call release_abstract,$(R13_BUILD)/views/$(BLOCK).lef,1.3); \
 	$(call release_def,$(BUILD_1_0)/final.def,$(RELEASE_DEF_SHA256),1.0); \
 	$(call release_def,$(ECO_BUILD)/final.def,$(ECO_DEF_SHA256),1.1); \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
@@ -474,10 +489,10 @@ signoff:
 	$(call wait_parts,checks_1_1:$$checks_1_1 checks_1_3:$$checks_1_3 model:$$model); \
 	tail -6 $(SIGNOFF_LOGS)/model.log; \
 	echo "== sign-off runs ($(SIGNOFF_FLAGS)), one at a time"; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
-	signoff run signoff/$(DESIGN)_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1_2 || status=1; \
-	signoff run signoff/$(DESIGN)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
+	signoff run signoff/$(BLOCK)_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_1_2 || status=1; \
+	signoff run signoff/$(BLOCK)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
 	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
 	$(hold_1_3); \
 	exit $$status
@@ -489,14 +504,14 @@ signoff-1.3:
 	@$(MAKE) --no-print-directory layouts-1.3 > $(SIGNOFF_LOGS)/layouts_1_3.log 2>&1 || { tail -20 $(SIGNOFF_LOGS)/layouts_1_3.log; exit 1; }
 	@status=0; \
 	echo "== abstract and release 1.2 DEF"; \
-	cmp $(BUILD_1_2)/views/$(DESIGN).lef $(R13_BUILD)/views/$(DESIGN).lef && echo "release 1.3's abstract LEF equals release 1.2's" \
+	cmp $(BUILD_1_2)/views/$(BLOCK).lef $(R13_BUILD)/views/$(BLOCK).lef && echo "release 1.3's abstract LEF equals release 1.2's" \
 	  || { echo "== release 1.3's abstract LEF differs from release 1.2's"; status=1; }; \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
 	echo "== own checks, logs in $(SIGNOFF_LOGS)"; \
 	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
 	$(call wait_parts,checks_1_3:$$checks_1_3); \
 	echo "== sign-off run ($(SIGNOFF_FLAGS))"; \
-	signoff run signoff/$(DESIGN)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	signoff run signoff/$(BLOCK)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
 	$(hold_1_3); \
 	exit $$status
 
@@ -506,8 +521,8 @@ signoff-1.3:
 # same script.
 # The ECO starts from the release 1.0 layout, which a run with RELEASE=1.0
 # builds.
-NETLIST_1_0 := $(BUILD_1_0)/synth/$(DESIGN).v
-RESULTS_1_0 := $(BUILD_1_0)/orfs/results/asap7/$(DESIGN)/base
+NETLIST_1_0 := $(BUILD_1_0)/synth/$(BLOCK).v
+RESULTS_1_0 := $(BUILD_1_0)/orfs/results/asap7/$(BLOCK)/base
 
 ifneq ($(RELEASE),1.0)
 $(BUILD_1_0)/gds.done $(BUILD_1_0)/place.done: FORCE
@@ -516,10 +531,10 @@ endif
 
 ECO_NAME := lane_lock_lost
 ECO_DIR := eco/$(ECO_NAME)
-ECO_BUILD := $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
+ECO_BUILD := $(CURDIR)/build/$(BLOCK)_$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
-ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_NETLIST := $(ECO_BUILD)/synth/$(BLOCK).v
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_1_0))
 
 eco-source: $(ECO_SOURCE)/source.done
@@ -551,7 +566,7 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 # folder of its own. Each step saves its database, so that a change reruns
 # only the steps from it on.
 ECO_WORK := $(ECO_BUILD)/orfs
-ECO_RESULTS := $(ECO_WORK)/results/asap7/$(DESIGN)/base
+ECO_RESULTS := $(ECO_WORK)/results/asap7/$(BLOCK)/base
 ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ECO_WORK) BUILD_DIR=$(BUILD_1_0) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS) HOLD_REPAIR_ARGS=
 ECO_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
@@ -562,7 +577,7 @@ ECO_LIBERTY_1_2 := $(sort $(foreach flavour,RVT LVT,$(wildcard $(PLATFORM_DIR)/l
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # the ECO is timed with release 1.0's constraints
-$(ECO_BUILD)/repair.done $(ECO_BUILD)/gds.done: SDC := constraints/$(DESIGN).sdc
+$(ECO_BUILD)/repair.done $(ECO_BUILD)/gds.done: SDC := constraints/$(BLOCK).sdc
 
 eco-lane-lock-lost: $(ECO_BUILD)/gds.done
 
@@ -651,7 +666,7 @@ $(ECO_BUILD)/gds.done: $(ECO_BUILD)/gds.inputs
 # patches apply to a copy of the release 1.1 sources, so that the bench of
 # each earlier release stays as it was released.
 R13_DIR := eco/release_1_3
-R13_BUILD := $(CURDIR)/build/$(DESIGN)_1_3
+R13_BUILD := $(CURDIR)/build/$(BLOCK)_1_3
 R13_SOURCE := $(R13_BUILD)/source
 R13_PATCHES := $(sort $(wildcard $(R13_DIR)/*.patch))
 
@@ -668,18 +683,39 @@ $(R13_SOURCE)/source.done: $(R13_BUILD)/source.inputs
 	for patch in $(R13_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(R13_SOURCE) < $$patch || exit 1; done
 	touch $@
 
+# kufstein_gbx16, the sixteen-lane derivative, is release 1.3's function at
+# RX_LANES = 16 under a top of its own name. Its patches apply to a copy of
+# the release 1.3 sources, and its layout is made with RELEASE=2.0.
+D16_DIR := derivative/kufstein_gbx16
+D16_BUILD := $(CURDIR)/$(SOURCE_2_0:%/source=%)
+D16_SOURCE := $(CURDIR)/$(SOURCE_2_0)
+D16_PATCHES := $(sort $(wildcard $(D16_DIR)/*.patch))
+
+source-gbx16: $(D16_SOURCE)/source.done
+
+$(D16_BUILD)/source.inputs: $(R13_SOURCE)/source.done FORCE
+	$(call stamp,$(R13_BUILD)/source.inputs $(D16_PATCHES),)
+
+$(D16_SOURCE)/source.done: $(D16_BUILD)/source.inputs
+	rm -rf $(D16_SOURCE)
+	mkdir -p $(D16_SOURCE)
+	cp -r $(R13_SOURCE)/rtl $(R13_SOURCE)/tb $(R13_SOURCE)/model $(R13_SOURCE)/tests $(D16_SOURCE)/
+	rm -rf $(D16_SOURCE)/model/__pycache__ $(D16_SOURCE)/model/.pytest_cache
+	for patch in $(D16_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(D16_SOURCE) < $$patch || exit 1; done
+	touch $@
+
 # Release 1.3's layout is a functional ECO on a copy of the routed release
 # 1.2 database, by the steps of release 1.1's ECO, followed by a hold ECO.
 # Its targets run from the default release.
-BUILD_1_2 := $(CURDIR)/build/$(DESIGN)_1_2
-RESULTS_1_2 := $(BUILD_1_2)/orfs/results/asap7/$(DESIGN)/base
+BUILD_1_2 := $(CURDIR)/build/$(BLOCK)_1_2
+RESULTS_1_2 := $(BUILD_1_2)/orfs/results/asap7/$(BLOCK)/base
 R13_WORK := $(R13_BUILD)/orfs
-R13_RESULTS := $(R13_WORK)/results/asap7/$(DESIGN)/base
+R13_RESULTS := $(R13_WORK)/results/asap7/$(BLOCK)/base
 R13_RTL := $(addprefix $(R13_SOURCE)/,$(RTL_1_0))
-R13_NETLIST := $(R13_BUILD)/synth/$(DESIGN).v
+R13_NETLIST := $(R13_BUILD)/synth/$(BLOCK).v
 R13_PATCH := $(R13_BUILD)/patch.tsv
-R13_SDC := $(R13_BUILD)/$(DESIGN).sdc
-R13_SDC_SOURCES := constraints/$(DESIGN).sdc constraints/$(DESIGN)_scan.sdc
+R13_SDC := $(R13_BUILD)/$(BLOCK).sdc
+R13_SDC_SOURCES := constraints/$(BLOCK).sdc constraints/$(BLOCK)_scan.sdc
 R13_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1_3.mk \
 	WORK_HOME=$(R13_WORK) BUILD_DIR=$(R13_BUILD) SIGNOFF_MODE=$(SIGNOFF_MODE) $(LAYOUT_FLOW_ARGS)
 
@@ -726,10 +762,10 @@ R13_SCOPE := u_unstripe
 patch-1.3: $(R13_PATCH)
 
 $(R13_BUILD)/patch.inputs: $(R13_NETLIST) $(BUILD_1_2)/gds.done FORCE
-	$(call stamp,$(BUILD_1_2)/synth/$(DESIGN).v $(R13_NETLIST) $(BUILD_1_2)/final.v $(BUILD_1_2)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY_1_2)) $(R13_PATTERNS) 4 $(R13_SCOPE))
+	$(call stamp,$(BUILD_1_2)/synth/$(BLOCK).v $(R13_NETLIST) $(BUILD_1_2)/final.v $(BUILD_1_2)/gds.inputs scripts/eco_patch.py,$(notdir $(ECO_LIBERTY_1_2)) $(R13_PATTERNS) 4 $(R13_SCOPE))
 
 $(R13_PATCH): $(R13_BUILD)/patch.inputs
-	python3 scripts/eco_patch.py --old $(BUILD_1_2)/synth/$(DESIGN).v --new $(R13_NETLIST) --layout $(BUILD_1_2)/final.v \
+	python3 scripts/eco_patch.py --old $(BUILD_1_2)/synth/$(BLOCK).v --new $(R13_NETLIST) --layout $(BUILD_1_2)/final.v \
 	  --liberty $(ECO_LIBERTY_1_2) --name eco --patterns $(R13_PATTERNS) --draws 4 --scope $(R13_SCOPE) --patch $@.new --record $(R13_BUILD)/patch.log
 	mv $@.new $@
 
@@ -821,7 +857,7 @@ $(R13_BUILD)/gds.done: $(R13_BUILD)/gds.inputs
 # release 1.3's build folder, with the chains as the patch left them
 R13_VIEWS = RELEASE=1.2 BUILD=$(R13_BUILD) ORFS_WORK=$(R13_WORK) ORFS_RESULTS=$(R13_RESULTS) -o $(R13_BUILD)/gds.done
 R13_CHECKS = RELEASE=1.2 CHECK_ODB=$(R13_RESULTS)/6_final.odb CHECK_SPEF=$(R13_RESULTS)/6_final.spef CHECK_DIR=$(R13_BUILD)/owncheck
-R13_SIGNOFF := build/signoff/$(DESIGN)_1_3
+R13_SIGNOFF := build/signoff/$(BLOCK)_1_3
 
 views-1.3: $(R13_BUILD)/gds.done
 	$(MAKE) --no-print-directory views $(R13_VIEWS)
@@ -845,7 +881,7 @@ xcheck-1.3: $(R13_BUILD)/gds.done source-1.3
 check-1.3: $(R13_BUILD)/gds.done
 	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_1_2)/floorplan.def --placed $(R13_BUILD)/final.def \
-	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN)_1_2.targets.toml \
+	  --config flow/config.mk --limits signoff/$(BLOCK).limits.toml --targets signoff/$(BLOCK)_1_2.targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
 	python3 scripts/pin_order.py check $(R13_BUILD)/final.def --table doc/pin_order.rst || status=1; \
@@ -883,7 +919,7 @@ limits-case: source-1.3
 # the limits run tells the released RTL from release 1.3's
 bench-1.3: source-1.3
 	python3 -m pytest -q $(R13_SOURCE)/model/test_lock.py $(R13_SOURCE)/model/test_lock_lost.py
-	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench --out build/ci/bench_1_3
+	signoff run signoff/$(BLOCK)_1_3.toml --only design,bench --out build/ci/bench_1_3
 
 # four-state simulation of the patched RTL and of the ECO's routed netlist
 eco-xcheck: $(ECO_BUILD)/gds.done
@@ -913,7 +949,7 @@ eco-targets: $(ECO_BUILD)/gds.done
 eco-check: $(ECO_BUILD)/gds.done $(BUILD_1_0)/place.done
 	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD_1_0)/floorplan.def --placed $(ECO_BUILD)/final.def \
-	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets signoff/$(DESIGN).targets.toml \
+	  --config flow/config.mk --limits signoff/$(BLOCK).limits.toml --targets signoff/$(BLOCK).targets.toml \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
 	python3 scripts/pin_order.py check $(ECO_BUILD)/final.def --table doc/pin_order.rst || status=1; \
@@ -957,7 +993,7 @@ check: $(BUILD)/place.done
 # scan enable held at 0 in func mode, on which the hold exception at the scan
 # inputs rests, and the hold checks that the exception takes away
 SCAN_ENABLE_DIR := $(CHECK_DIR)/scan_enable
-SCAN_EXCEPTION_SDC := constraints/$(DESIGN)_scan.sdc
+SCAN_EXCEPTION_SDC := constraints/$(BLOCK)_scan.sdc
 SCAN_SDC_FILES ?= $(BASE_SDC) $(SCAN_EXCEPTION_SDC)
 SCAN_CORNER ?= FF
 SCAN_ENABLE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(SCAN_CORNER)
@@ -1058,12 +1094,12 @@ model-tests:
 	python3 -m pytest -q model
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only $(CI_BENCH_CHECKS) --out build/ci/bench
+	signoff run signoff/$(BLOCK).toml --only $(CI_BENCH_CHECKS) --out build/ci/bench
 
 # the ECO's patches still apply, and its model tests and bench runs pass
 eco-bench: eco-source
 	python3 -m pytest -q $(ECO_SOURCE)/model/test_lock_lost.py
-	signoff run signoff/$(DESIGN)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
+	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
 
 test:
 	@passed=0; failed=0; \
@@ -1118,14 +1154,14 @@ image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost
 # census of a routed release: cell area, power and hold buffers by class of
 # cell, and a shift-mode hold repair on a copy without the scan hop hold buffers
 CENSUS_DIR := $(CURDIR)/build/census
-CENSUS_RELEASE ?= $(CURDIR)/build/$(DESIGN)_$(ECO_NAME)
-CENSUS_PREVIOUS ?= $(CURDIR)/build/$(DESIGN)
+CENSUS_RELEASE ?= $(CURDIR)/build/$(BLOCK)_$(ECO_NAME)
+CENSUS_PREVIOUS ?= $(CURDIR)/build/$(BLOCK)
 CENSUS_POWER ?= $(CURDIR)/build/signoff/census_1_1/power/instances.tsv
 CENSUS_PREVIOUS_POWER ?= $(CURDIR)/build/signoff/full/power/instances.tsv
 CENSUS_CELL_AREA ?= 12449.2
-CENSUS_ODB = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.odb
-CENSUS_SPEF = $(CENSUS_RELEASE)/orfs/results/asap7/$(DESIGN)/base/6_final.spef
-CENSUS_STAGES = $(CENSUS_PREVIOUS)/orfs/results/asap7/$(DESIGN)/base
+CENSUS_ODB = $(CENSUS_RELEASE)/orfs/results/asap7/$(BLOCK)/base/6_final.odb
+CENSUS_SPEF = $(CENSUS_RELEASE)/orfs/results/asap7/$(BLOCK)/base/6_final.spef
+CENSUS_STAGES = $(CENSUS_PREVIOUS)/orfs/results/asap7/$(BLOCK)/base
 CENSUS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) SDC_FILE=$(CURDIR)/$(BASE_SDC)
 
 # four threads, so that the census can run beside a sign-off run

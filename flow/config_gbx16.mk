@@ -1,0 +1,21 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config_1_2.mk
+
+# kufstein_gbx16 is release 1.3's function at sixteen receive lanes, laid
+# out by release 1.2's methods in an outline of its own.
+export DESIGN_NAME = kufstein_gbx16
+export DESIGN_NICKNAME = kufstein_gbx16
+export SDC_FILE = $(BUILD_DIR)/kufstein_gbx16.sdc
+export CONSTRAINTS = $(SDC_FILE)
+
+# floorplan
+# Outline by release 1.0's rule on this design's trial netlist (70,981 cells,
+# 16,788 scan flops): every flop at its scan twin's area and the eight SRAMs
+# at 54% of the core, with the die at 1.6:1 (scripts/outline.py).
+export DIE_AREA = 0 0 205.362 128.520
+export CORE_AREA = 2.160 2.160 203.202 126.360
+
+# repair
+# Hold must read at least 8 ps at FF in sign-off, so repair works to 10 ps
+# before routing and after it, on the flow's timer.
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
