@@ -407,6 +407,23 @@ SIGNOFF_1_2_CHECKS := $(SIGNOFF_OWN_CHECKS) scan-enable-check equiv hold-compare
 SIGNOFF_1_3_CHECKS := check-1.3 scan-sim-1.3 targets-1.3 xcheck-1.3 views-check-1.3 scan-enable-check-1.3
 SIGNOFF_LOGS := build/signoff/logs
 
+# Every command and Python module that make signoff needs, checked before
+# any layout starts. The Debian package of each is named where one serves.
+REQUIRED_COMMANDS := signoff openroad sta patch sha256sum cc:gcc rumur:rumur \
+	$(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL)
+REQUIRED_MODULES := pytest:python3-pytest klayout.db
+
+packages:
+	@missing=0; \
+	for entry in $(REQUIRED_COMMANDS); do \
+	  command -v $${entry%%:*} >/dev/null 2>&1 || { echo "missing command $${entry%%:*}$$(case $$entry in *:*) echo " (Debian package $${entry#*:})";; esac)"; missing=1; }; \
+	done; \
+	for entry in $(REQUIRED_MODULES); do \
+	  python3 -c "import $${entry%%:*}" 2>/dev/null || { echo "missing Python module $${entry%%:*}$$(case $$entry in *:*) echo " (Debian package $${entry#*:})";; esac)"; missing=1; }; \
+	done; \
+	test -f $(FLOW_HOME)/Makefile || { echo "missing the layout flow's makefile in FLOW_HOME=$(FLOW_HOME)"; missing=1; }; \
+	test $$missing -eq 0 && echo "packages: every command and module that make signoff needs is present"
+
 layouts-1.0:
 	$(MAKE) --no-print-directory gds views RELEASE=1.0
 	$(MAKE) --no-print-directory eco-lane-lock-lost
@@ -462,7 +479,7 @@ endef
 # (1.0 with 1.2, then 1.1 and 1.3, which stand on them), and each sign-off
 # run then has the machine to itself: beside other work, the proof step of
 # its rtl check can be cut off by its time-out (runs/q01.rst).
-signoff:
+signoff: packages
 	$(MAKE) --no-print-directory eco-source source-1.3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "== layouts of releases 1.0, 1.1, 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"; \
@@ -497,7 +514,7 @@ signoff:
 	$(hold_1_3); \
 	exit $$status
 
-signoff-1.3:
+signoff-1.3: packages
 	$(MAKE) --no-print-directory eco-source source-1.3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "== layouts of releases 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"
@@ -1211,7 +1228,7 @@ clean:
 
 FORCE:
 
-.PHONY: layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: packages layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
