@@ -168,7 +168,7 @@ scan-sim: $(BUILD)/place.done
 	if [ $$trace -ne 0 ] || [ $$simulation -ne 0 ]; then echo "SCAN SHIFT FAILED"; exit 1; fi; \
 	echo "SCAN SHIFT PASSED"
 
-TARGETS_ENV = SKEW_SCHEDULE=$(CURDIR)/flow/skew_schedule.tcl SDC_FILE=$(CURDIR)/$(SDC) \
+TARGETS_ENV = SKEW_SCHEDULE=$(SKEW_SCHEDULE) SDC_FILE=$(CURDIR)/$(SDC) \
 	PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR)
 
 targets: $(BUILD)/place.done
