@@ -78,7 +78,10 @@ FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
 GRT_SCRIPTS := $(if $(filter 1.2 2.0,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
-CTS_SCRIPTS := flow/skew_schedule.tcl flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
+# kufstein_gbx16 has a schedule of its own, planned from its placed design
+SKEW_SCHEDULE_FILE := flow/$(if $(filter 2.0,$(RELEASE)),skew_schedule_gbx16.tcl,skew_schedule.tcl)
+export SKEW_SCHEDULE := $(CURDIR)/$(SKEW_SCHEDULE_FILE)
+CTS_SCRIPTS := $(SKEW_SCHEDULE_FILE) flow/clock_sinks.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 
 all: place
 

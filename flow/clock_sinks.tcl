@@ -1,4 +1,9 @@
-source $::env(FLOW_DIR)/skew_schedule.tcl
+# each design's own schedule, release 1.x's by default
+if {[info exists ::env(SKEW_SCHEDULE)]} {
+  source $::env(SKEW_SCHEDULE)
+} else {
+  source $::env(FLOW_DIR)/skew_schedule.tcl
+}
 
 # Rising-edge arrival of a clock at a pin, midway between early and late as
 # sign-off takes it.
