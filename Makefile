@@ -398,12 +398,13 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 # time, and the own checks of each release and the models run beside it, each
 # into a log of its own. Every part runs, and any failed part fails the
 # target. The sign-off runs write their figures to runs/signoff.csv. The DEFs
-# of releases 1.0, 1.1 and 1.2 must be those of runs s03, s05 and s06.
+# of releases 1.0, 1.1, 1.2 and 1.3 must be those of runs s03, s05, s06 and s07.
 # signoff builds and signs off every release, and signoff-1.3 only release 1.3
 # and the release 1.2 layout that it starts from.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 ECO_DEF_SHA256 := ee845fcc155f2badccd16074d244b9140490b106716a211ba17feda436263122
 RELEASE_1_2_DEF_SHA256 := 414a19846efac54b93bcbd9e068ac17b9a65f1589348f3fdfe9255b4bb5cc42c
+RELEASE_1_3_DEF_SHA256 := 4411a156902e5aa2f57513a587cd59be974d55b8eaf814fd71657b35da91fde9
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
 SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-xcheck eco-views-check
 SIGNOFF_1_2_CHECKS := $(SIGNOFF_OWN_CHECKS) scan-enable-check equiv hold-compare
@@ -482,7 +483,9 @@ endef
 # (1.0 with 1.2, then 1.1 and 1.3, which stand on them), and each sign-off
 # run then has the machine to itself: beside other work, the proof step of
 # its rtl check can be cut off by its time-out (runs/q01.rst).
-signoff: packages
+# The layouts of releases 1.0 to 1.3 side by side, then their DEFs against the
+# release runs' and their abstracts against release 1.0's.
+release-layouts: packages
 	$(MAKE) --no-print-directory eco-source source-1.3
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "== layouts of releases 1.0, 1.1, 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"; \
@@ -492,6 +495,8 @@ signoff: packages
 	wait $$first || { tail -20 $(SIGNOFF_LOGS)/layouts_1_0.log; status=1; }; \
 	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_3.log; status=1; }; \
 	exit $$status
+
+release-defs:
 	@status=0; \
 	echo "== abstracts and release DEFs"; \
 	$(call release_abstract,$(BUILD_1_2)/views/$(BLOCK).lef,1.2); \
@@ -499,6 +504,15 @@ signoff: packages
 	$(call release_def,$(BUILD_1_0)/final.def,$(RELEASE_DEF_SHA256),1.0); \
 	$(call release_def,$(ECO_BUILD)/final.def,$(ECO_DEF_SHA256),1.1); \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
+	$(call release_def,$(R13_BUILD)/final.def,$(RELEASE_1_3_DEF_SHA256),1.3); \
+	exit $$status
+
+releases: release-layouts
+	@$(MAKE) --no-print-directory release-defs
+
+signoff: release-layouts
+	@status=0; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
 	echo "== own checks and models, logs in $(SIGNOFF_LOGS)"; \
 	( $(MAKE) --no-print-directory model > $(SIGNOFF_LOGS)/model.log 2>&1 ) & model=$$!; \
 	( $(call own_checks,checks_1_0,RELEASE=1.0,$(SIGNOFF_OWN_CHECKS)) ) & checks_1_0=$$!; \
@@ -1231,7 +1245,7 @@ clean:
 
 FORCE:
 
-.PHONY: packages layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: packages release-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
