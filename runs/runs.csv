@@ -59,3 +59,4 @@ f01,2026-12-21,f4a7cec,release 1.3 layout (functional and hold ECOs on release 1
 w02,2026-12-21,76042e3,DRC draws with seeds 2 to 6 (release 1.3 layout of f01 and s07),,,,n/a,0,,,"five further draws pass with no judged marker; 173 distinct windows of 273 in six draws; see w02.rst"
 s07,2026-12-21,76042e3,make signoff-1.3 (release 1.2 layout current and release 1.3 built; clean clone beside the lock),21.1,0.0,10.1,n/a,0,10647.3,70246,"SIGNOFF PASS for 1.3 (29 checks) with lock passing and the release 1.2 DEF as released; every own check of 1.3 passed; see s07.rst"
 s08,2026-12-21,977adac,make signoff SIGNOFF_FLAGS=--release (all four releases from an empty build; clean clone beside the lock),21.1,0.0,10.1,n/a,0,10647.3,70246,"release runs: SIGNOFF PASS for 1.0 (29 checks), 1.1, 1.2 and 1.3 (30 each) with lock and record passing; DEFs of 1.0 to 1.2 as released and 1.3 as in s07; every own check passed; rtl left 96 points in each run; the Murphi models failed for want of rumur and passed after it was installed; see s08.rst"
+g01,2026-12-21,9c68974,kufstein_gbx16 trial synthesis and detailed placement,59.0,0.0,21.6,n/a,n/a,12213.1,70981,"first synthesis and placement at 16 receive lanes; cells by unit; outline 205.362 x 128.520 um by release 1.0's rule; RTL frozen; see g01.rst"
