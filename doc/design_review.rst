@@ -145,3 +145,63 @@ listed in the testbench's own README.
        any pulse is seen; the core ignores each request after reset until
        it has seen it low.
      - testbench run ``core_reset``
+
+kufstein_gbx16
+--------------
+
+The plan of the sixteen-lane derivative got the same review, against the
+requirements and that plan alone. Its two findings are below, numbered
+apart from those of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The flow cannot close hold to 8 ps at FF with release 1.2's repair
+       margins (5 ps before routing, 3 ps after). Release 1.2 signed off at
+       +7.2 ps on func ports, and at +4.5, +6.6 and +5.6 ps on shift ports,
+       inside ends and scan hops. Release 1.3 reached 10.1 ps only through a
+       separate hold ECO. The derivative has 1,088 receive inputs, the class
+       that missed by the most.
+     - high
+     - The post-route repair works to 10 ps on the flow's timer, as release
+       1.3's hold ECO did, and the margin before routing is at least as
+       large. The hold-by-class report fails when any class reads under
+       8 ps at FF.
+     - hold at FF by class and mode in the derivative's sign-off run; the
+       hold-by-class report fails on release 1.2's sign-off timing (func
+       port +7.2 ps, shift port +4.5 ps)
+   * - D2
+     - Release 1.3's testbench runs, taken over unchanged at sixteen lanes,
+       either break the settings rule or never reach the new lanes. With
+       N = 16 the slot map at M = 2 and 3 ends in a settings error, and the
+       63-rows-ahead case at M = 6 is legal only at 6.25 Gb/s. With each run
+       keeping its own N, no run but the workload uses lanes 12 to 15 or
+       slot 1 of macros 4 to 7.
+     - medium
+     - The testbench takes a table of N, rate, M, Lrx and Ltx for each run,
+       with N = 16 wherever the rule admits it and the largest legal N
+       otherwise. The 63- and 64-rows-ahead cases run at N = 16, 6.25 Gb/s
+       and M = 6, with the lagging lane swept over all sixteen lanes, and
+       the lock-rule cases draw their lanes from all sixteen.
+     - the testbench's run table at ``RX_LANES`` = 16; the 63-rows-ahead
+       sweep; the lane numbers in the log of the lock-rule cases
+
+The review also worked through these and found them to hold: the rate
+balance at sixteen lanes at 12.5 Gb/s into eight (2.779 words a cycle in
+against 2.866 out, 3.1% to spare, with no legal setting tighter), the
+throughput goal (185.07 Gb/s offered against 184.0, with 190.86 Gb/s of
+output payload), the row latency including rows that carry from lane 15 to
+lane 0, the ten credits at 12.5 Gb/s into eight lanes, the lane map for every
+N from 4 to 16 with the row-carry group of lanes 15, 0 and 1, the macro row
+in a core of about 197 um (now 201 um), south pins three or four M5 tracks
+apart, the write buses that cross the band below the macros, the IR drop
+(about 1.3%, an estimate), the area, and the clock tree's margin to the
+350 ps insertion limit. The plan's flop count and the read pointer's busy share were
+corrected to the figures now in the specification.

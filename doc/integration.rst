@@ -729,3 +729,91 @@ hold slacks at FF:
 The receive inputs gained delay cells, and their worst setup slack at SS is
 +210 ps. The worst setup path of the block is now in the read pointer's
 logic, at +21.1 ps at SS.
+
+kufstein_gbx16
+--------------
+
+``kufstein_gbx16`` is the sixteen-lane derivative of the block (see
+:doc:`spec`, kufstein_gbx16). It is in work for release 2.0 and not released,
+so nothing of it may yet be used in a chip beyond planning. It is a separate
+cell, ``kufstein_gbx16``, with its own outline, layout and views, so a chip
+library can hold it beside ``kufstein_gbx``. Each block must be used with its
+own views only.
+
+The chip sees the same clocks, PHY budgets and rules, resets, register port,
+scan ports and supply as for ``kufstein_gbx``, with sixteen receive lanes.
+The figures of these notes that come from a routed layout (clock arrivals,
+hold slacks, port timing, IR drop, power and chain order) belong to
+``kufstein_gbx`` and must be taken anew from the derivative's own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kufstein_gbx``
+     - ``kufstein_gbx16``
+   * - die
+     - 205.956 × 128.520 um
+     - 205.362 × 128.520 um from the trial netlist, to be fixed at RTL
+       freeze
+   * - receive lanes
+     - 12
+     - 16
+   * - south pins
+     - 816, 0.247 um apart on average
+     - 1,088, 0.185 um apart on average (three or four M5 tracks)
+   * - south edge for each receive lane
+     - 16.8 um
+     - 12.6 um
+   * - north and west pins
+     - 546 and 116
+     - the same, in the same order
+   * - ``ID`` register
+     - ``0x4B47_0C08``
+     - ``0x4B47_1008``
+   * - scan chains
+     - 16 of 939 flops (release 1.3)
+     - 16 of 1,049 or 1,050 flops in the trial netlist
+   * - hold at FF on every class of end, both modes
+     - at least 10.1 ps (release 1.3)
+     - at least 8 ps, to be met by the flow
+
+The south pins stand in lane order from the west end, pin k being
+``rx_word[67l+b]`` for b < 67 and ``rx_valid[l]`` for b = 67, with
+l = k div 68 and b = k mod 68. The receive PHYs must reach them at the
+narrower pitch on M5. The supply pins are M9 straps at the same positions
+from the west edge as in ``kufstein_gbx``. Software tells the two blocks
+apart by ``ID`` bits 15:8, and the register map differs only where
+:doc:`interface` says so.
+
+The build writes the derivative below ``build/kufstein_gbx16/`` when
+``RELEASE=2.0`` is given to the targets of the Deliverables section. Its
+views will be named after the cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Location
+     - State
+   * - trial netlist
+     - ``build/kufstein_gbx16/synth/kufstein_gbx16.v``
+     - built
+   * - floorplan
+     - ``build/kufstein_gbx16/floorplan.def``
+     - built
+   * - GDS, final DEF, netlist and SDC
+     - ``build/kufstein_gbx16/final.*``
+     - to come
+   * - hand-off views
+     - ``build/kufstein_gbx16/views/``: ``kufstein_gbx16.gds``,
+       ``kufstein_gbx16.lef``, ``kufstein_gbx16.v``, ``kufstein_gbx16.spef``,
+       ``kufstein_gbx16_func_SS.lib`` and the other three models,
+       ``kufstein_gbx16_func.sdc`` and ``kufstein_gbx16_shift.sdc``
+     - to come
+   * - pin order tables
+     - :doc:`pin_order_gbx16`
+     - from the placed design, to be checked against the final DEF
+   * - sign-off
+     - ``signoff/kufstein_gbx16.toml``
+     - not yet run in full

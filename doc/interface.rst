@@ -330,7 +330,7 @@ Where requests meet
      - the core applies the value from before or after the write, never a
        mix, because the settings bus is stable while its request is high
    * - core register read while the core is in reset, or a core reset during
-     the read
+       the read
      - ``0x8000_0000`` is returned within the bound above
    * - register-port reset during traffic
      - traffic and applied settings are unchanged; the shadow reads its
@@ -347,3 +347,81 @@ Where requests meet
      - the lower-numbered lane is written first
    * - several transmit lanes reach a new slot number in one cycle
      - they share one payload-or-skip choice
+
+kufstein_gbx16
+--------------
+
+``kufstein_gbx16``, the sixteen-lane derivative (see the specification,
+kufstein_gbx16), has the ports, protocols and register map of release 1.3
+with ``RX_LANES`` = 16. Only the receive ports are wider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``rx_word``
+     - in
+     - 1,072 (67 × 16)
+     - ``core_clk``
+     - south
+     - receive words; lane l is ``rx_word[67l+66:67l]``, l from 0 to 15
+   * - ``rx_valid``
+     - in
+     - 16
+     - ``core_clk``
+     - south
+     - a new word stands on the lane's ``rx_word``
+
+The south edge carries the 1,088 receive pins in lane order from the west
+end, each lane's 67 word bits from bit 0 up followed by its ``rx_valid``.
+Every other port, and the pins of the north and west edges, are as above.
+
+These parts of the register map depend on ``RX_LANES``. Everything else
+reads as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - ``kufstein_gbx`` (12 lanes)
+     - ``kufstein_gbx16``
+   * - ``ID`` (``0x000``)
+     - ``0x4B47_0C08``
+     - ``0x4B47_1008``
+   * - ``LINK_CFG`` (``0x008``) after a register-port reset
+     - ``0x0008_020C`` (N = 12, 12.5 Gb/s, M = 8)
+     - ``0x0008_0210`` (N = 16, 12.5 Gb/s, M = 8)
+   * - ``RX_LANES_ACTIVE`` accepted as valid
+     - 4 to 12
+     - 4 to 16
+   * - applied N in ``LINK_STATUS`` (``0x100``, bits 12:8) after a restart
+       with the default settings
+     - 12
+     - 16
+   * - ``LANE_LOCK``, ``LANE_ALIGNED``, ``LANE_LOCK_LOST`` (``0x108``,
+       ``0x10C``, ``0x114``)
+     - bits 11:0, bits 31:12 read 0
+     - bits 15:0, bits 31:16 read 0
+   * - ``LANE_ERRORS[l]`` at ``0x170``, ``0x174``, ``0x178``, ``0x17C``
+       (l = 12 to 15)
+     - read 0
+     - the counts of receive lanes 12 to 15
+
+Settings are valid as the specification's Link settings and restart section
+states, with ``RX_LANES`` = 16. Any N from 17 to 31 in ``LINK_CFG`` is
+invalid, ``PORT_STATUS.SETTINGS_VALID`` reads 0, and a restart with it sets
+``LINK_STATUS.SETTINGS_ERROR``. So does N = 16 with fewer transmit lanes
+than the rate needs (4 at 6.25 Gb/s, 7 at 10.3125 Gb/s, 8 at 12.5 Gb/s). As
+in release 1.3, bits of lanes at or above the applied N read 0 in
+``LANE_LOCK``, ``LANE_ALIGNED`` and ``LANE_LOCK_LOST``, and their
+``LANE_ERRORS`` read 0. Software tells the two blocks apart by ``ID`` bits
+15:8.
+
+``kufstein_gbx16`` carries release 1.3's correction of the read pointer, so
+its ``ALIGN_ERROR`` rises only when a lane would write 64 rows ahead, and it
+has ``LANE_LOCK_LOST`` at ``0x114``.

@@ -1193,3 +1193,220 @@ from ``eco/lane_lock_lost/`` (``eco/lane_lock_lost/design.json``). Release
 only to release 1.3's own copy (``eco/release_1_3/design.json``), so the
 ``limits`` run is not part of the benches of releases 1.0 to 1.2, whose
 sign-off runs therefore pass on the RTL that carries the fault.
+
+kufstein_gbx16
+--------------
+
+``kufstein_gbx16`` is the sixteen-lane derivative of the block. It has the
+function of release 1.3 (``LANE_LOCK_LOST`` and the 7-bit test of a written
+row) with ``RX_LANES`` = 16, under a top module of its own name, and its GDS
+cell, abstract, netlist and views carry that name too, so that one chip
+library can hold it beside ``kufstein_gbx``. It has an outline and a layout
+of its own. Every other unit, port, clock, mode, budget and register is as
+in release 1.3, and this section gives only what differs. The derivative is
+in work and not released. It will be release 2.0.
+
+Its sources are release 1.3's with the patches in
+``derivative/kufstein_gbx16/``, which ``make source-gbx16`` applies to a copy
+in ``build/kufstein_gbx16/source``. Its layout is made with ``RELEASE=2.0``
+(``flow/config_gbx16.mk``), and its sign-off configuration is
+``signoff/kufstein_gbx16.toml`` with its own limits file. The figures below
+come from its trial netlist and its settings. Its timing, power and IR drop
+are still to be measured on its own layout.
+
+Deskew buffers at sixteen lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At N = 16 every slot of the eight SRAMs is in use. Lanes m and m + 8 share
+macro m and its write port, lane m in slot 0 and lane m + 8 in slot 1, so
+lanes 12 to 15 are stored at addresses 64 to 127 of macros 4 to 7. The lane
+map itself is unchanged (see Deskew buffers). It keeps any three cyclically
+consecutive lanes in three macros for every N from 4 to 16, also in the
+groups that carry into the next row, lanes 14, 15 and 0 in macros 6, 7 and 0
+and lanes 15, 0 and 1 in macros 7, 0 and 1. The RTL's elaboration-time
+assertion now runs for every N from 4 to 16, and the reference model's lane
+map tests cover the same range at ``RX_LANES`` = 16. As before, lanes 0 to 7
+win every write-port conflict, so a word of lanes 8 to 15 may be written one
+cycle later.
+
+Rate balance and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen lanes at 12.5 Gb/s into eight transmit lanes is as tight as the
+settings rule allows. No legal setting has a lower ratio of output to input
+than its 206.25 / 200 = 33/32, and a few share it (four lanes at 12.5 Gb/s
+into two, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - raw words in, N = 16 at 12.5 Gb/s
+     - 16 × 12.5 / 67 / 1.07422 GHz
+     - 2.779 a cycle
+   * - raw words out, M = 8
+     - 8 × 25.78125 / 67 / 1.07422 GHz
+     - 2.866 a cycle
+   * - settings rule
+     - 8 × 25.78125 = 206.25 against 16 × 12.5 × 1.0002 = 200.04 Gb/s
+     - met with 3.1% to spare
+   * - payload offered, Lrx = 128
+     - 16 × 12.5 × 64/67 × 124/128
+     - 185.07 Gb/s
+   * - output payload capacity, Ltx = 128
+     - 8 × 25.78125 × 64/67 × 124/128
+     - 190.86 Gb/s
+
+The throughput goal of the derivative is 184.0 Gb/s
+(``bench_throughput_gbps``), measured by the testbench's workload run with
+all sixteen lanes at 12.5 Gb/s.
+
+At N = 16 the smallest legal M is 4 at 6.25 Gb/s, 7 at 10.3125 Gb/s and 8 at
+12.5 Gb/s. Settings with N from 13 to 16, which ``kufstein_gbx`` rejects,
+follow the same rule.
+
+Row latency at sixteen lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-cycle bound, the ten credits of each transmit lane and the
+assertion on every row are those of release 1.3. At full load the read
+pointer carries 2.69 payload words a cycle, 90% of its three, and the cycle
+model has it reading in about 97% of cycles, so few rows complete while the
+pointer is idle. The reference model's latency tests run at sixteen lanes at
+12.5 Gb/s into eight and meet the bound with transmit requests within one
+word of one another.
+
+The 3% of spare output leaves little room for transmit requests that lag
+further than the interface allows. In the cycle model one transmit lane six
+words behind the others gives rows of up to 14 cycles at sixteen lanes,
+where twelve lanes at 12.5 Gb/s into eight stay at 4 cycles.
+
+The testbench's workload run reports the worst row latency at the end of the
+run (``ROW_LATENCY_MAX``). Its value at sixteen lanes is still to be
+measured.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial netlist of ``kufstein_gbx16``
+   * - cells
+     - 70,981
+   * - registers
+     - 16,794, of which 16,788 take a scan twin
+   * - standard cells, each flop at its scan twin's area
+     - 11,235.5 um2
+   * - macros
+     - 8 × 280.9 = 2,247.2 um2
+   * - core area
+     - (11,235.5 + 2,247.2) / 0.54 = 24,968 um2
+   * - core
+     - 201.042 × 124.200 um (460 rows)
+   * - die
+     - 205.362 × 128.520 um, 26,393 um2
+
+The outline follows release 1.0's rule (see Floorplan, Outline) on the
+derivative's own netlist: every flop at the area of its scan twin, the eight
+macros added, 54% starting utilization, a 1.6:1 die with its long edges
+north and south and a 2.16 um margin. ``scripts/outline.py`` gives the
+figures above, which ``flow/config_gbx16.mk`` holds. The outline is derived
+again from the netlist of the RTL freeze and then fixed, and its die area
+then joins the limits as a goal. The cell limit of 100,000 stays.
+
+Floorplan
+~~~~~~~~~
+
+The bands are release 1.0's. The receive port registers stand along the
+south edge with the sixteen receive lanes above them in lane order, the
+macro row crosses the middle, and the read pointer and crossbar sit above
+the centre of the row. The transmit lanes stand along the north edge, and
+the register and scan logic at the west edge.
+
+The macro row keeps its pairs, orientations and halos, with pair k centred
+at (4k + 10) / 32 of the core width. At sixteen lanes this is the place for
+which the pairs were derived. Lane l's pins are centred at about
+(2l + 1) / 32 of the width, so macro m, at about (2m + 9) / 32, stands
+midway between lanes m and m + 8, a quarter of the width from each. The
+floorplan step places the macros in the trial outline as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+     - Lanes
+   * - 0
+     - 52.864, 47.520
+     - MY
+     - 0, 8
+   * - 1
+     - 68.784, 47.520
+     - R0
+     - 1, 9
+   * - 2
+     - 77.968, 47.520
+     - MY
+     - 2, 10
+   * - 3
+     - 93.936, 47.520
+     - R0
+     - 3, 11
+   * - 4
+     - 103.120, 47.520
+     - MY
+     - 4, 12
+   * - 5
+     - 119.040, 47.520
+     - R0
+     - 5, 13
+   * - 6
+     - 128.224, 47.520
+     - MY
+     - 6, 14
+   * - 7
+     - 144.192, 47.520
+     - R0
+     - 7, 15
+
+The south edge carries 1,088 receive pins (16 × 67 word bits and 16 valid
+bits) on M5 in lane order, each lane as ``rx_word[67l]`` to
+``rx_word[67l+66]`` followed by ``rx_valid[l]``. Spread over
+205.362 - 4 = 201.362 um, they stand 0.185 um apart on average, three or four
+M5 tracks (0.144 or 0.192 um), against 0.247 um in ``kufstein_gbx``. A
+receive lane spans 12.6 um of the edge. The north and west edges keep their
+pins and order, at 0.369 um and 1.073 um.
+
+Clock tree, hold and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree has a clock gate for each of the 16 receive and 8 transmit
+lanes. The derivative has a skew schedule of its own
+(``flow/skew_schedule_gbx16.tcl``), planned from its placed design and not
+taken over from release 1.0. It keeps release 1.0's groups, with the macro
+clocks 60 ps early at SS and the other groups at 0. The FF plan is the SS
+plan scaled by the tree's FF-to-SS delay ratio, as in release 1.0, and a
+late offset is added only where placed timing calls for it. The clock
+targets are unchanged (350 ps of insertion delay and 80 ps of skew among
+unscheduled sinks).
+
+Hold must read at least 8 ps at FF in both modes on every class of timed end
+(ports, ends inside the block, scan hops and SRAM pins), so that flat chip
+timing, which reads hold inside a block 4 to 6 ps worse, still finds it met.
+The flow reaches this itself, without a separate hold ECO. Repair works to
+10 ps on the flow's timer both before routing and after it, and the
+hold-by-class report (``scripts/hold_classes.py``) fails when any class
+reads under 8 ps at FF. Hold buffers must stay at or under 3% of the
+standard-cell area. Static IR drop is limited to 2.5% on each rail, with
+3 mW added to each SRAM, as for ``kufstein_gbx``.
+
+Test
+~~~~
+
+The 16,788 scan flops of the trial netlist make sixteen chains of 1,049 or
+1,050 flops, stitched by location as in release 1.0.
