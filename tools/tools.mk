@@ -160,7 +160,7 @@ scan-sim: $(BUILD)/place.done
 	@python3 scripts/scan_chains.py --netlist $(SCAN_SIM_DIR)/netlist.v --stitch-report $(STITCH_REPORT) \
 	  --output $(SCAN_SIM_DIR); trace=$$?; \
 	test -s $(SCAN_SIM_DIR)/cycles || exit 1; \
-	$(SIMULATOR) sim tests/scan_shift_tb.sv $(SCAN_SIM_DIR)/netlist.v rtl/models/fakeregfile_128x64.sv \
+	$(SIMULATOR) sim $(BENCH_DIR)/scan_shift_tb.sv $(SCAN_SIM_DIR)/netlist.v rtl/models/fakeregfile_128x64.sv \
 	  $(CELL_MODELS) $$(find $(SCAN_SIM_DIR)/models -name '*.v') --top scan_shift_tb --timescale 1ns/10ps \
 	  +notimingchecks +scan_dir=$(SCAN_SIM_DIR) +cycles=$$(cat $(SCAN_SIM_DIR)/cycles) \
 	  > $(SCAN_SIM_DIR)/sim.log 2>&1; simulation=$$?; \
@@ -184,6 +184,6 @@ targets: $(BUILD)/place.done
 	done; done
 	python3 scripts/check_targets.py --floorplan $(TARGETS_DIR)/floorplan.tsv \
 	  --layout $(TARGETS_DIR)/func_SS.tsv $(TARGETS_DIR)/func_FF.tsv $(TARGETS_DIR)/shift_SS.tsv $(TARGETS_DIR)/shift_FF.tsv \
-	  --limits $(TARGETS_FILE)
+	  --limits $(TARGETS_FILE) --design $(DESIGN)
 
 .PHONY: scan-sim targets
