@@ -13,6 +13,8 @@ RTL_1_0 := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %
 BUILD_1_0 := $(CURDIR)/build/$(BLOCK)
 SOURCE_1_1 := build/$(BLOCK)_lane_lock_lost/source
 SOURCE_2_0 := build/kufstein_gbx16/source
+# benches of the own checks, the derivative's patched copies for RELEASE=2.0
+BENCH_DIR := $(if $(filter 2.0,$(RELEASE)),$(SOURCE_2_0)/tests,tests)
 RTL_2_0 := $(RTL_1_0:rtl/$(BLOCK).sv=rtl/kufstein_gbx16.sv)
 
 ifeq ($(RELEASE),1.0)
@@ -549,6 +551,26 @@ signoff-1.3: packages
 	$(hold_1_3); \
 	exit $$status
 
+# kufstein_gbx16 from a clean checkout: its layout and views, its own
+# checks and then its whole sign-off run alone, and hold by class of end from
+# that run. It is kept apart from make signoff, which the twelve-lane
+# releases fill for about three hours.
+D16_SIGNOFF_LOGS := build/signoff/logs_gbx16
+D16_SIGNOFF := build/signoff/kufstein_gbx16
+
+signoff-gbx16: SIGNOFF_LOGS := $(D16_SIGNOFF_LOGS)
+signoff-gbx16: packages
+	@rm -rf $(D16_SIGNOFF_LOGS) && mkdir -p $(D16_SIGNOFF_LOGS)
+	@echo "== kufstein_gbx16 layout and views, log in $(D16_SIGNOFF_LOGS)"
+	@$(MAKE) --no-print-directory layout-gbx16 > $(D16_SIGNOFF_LOGS)/layout.log 2>&1 || { tail -20 $(D16_SIGNOFF_LOGS)/layout.log; exit 1; }
+	@status=0; \
+	echo "== own checks, log in $(D16_SIGNOFF_LOGS)"; \
+	( $(call own_checks,checks_gbx16,,$(GBX16_OWN_CHECKS)) ) || status=1; \
+	echo "== sign-off run ($(SIGNOFF_FLAGS))"; \
+	signoff run signoff/kufstein_gbx16.toml $(SIGNOFF_FLAGS) --out $(D16_SIGNOFF) || status=1; \
+	echo "== hold-classes-gbx16"; $(MAKE) --no-print-directory hold-classes-gbx16 || { echo "== hold-classes-gbx16 FAILED"; status=1; }; \
+	exit $$status
+
 # functional ECO "lane lock lost" on the routed 1.0 database
 # The committed rtl/, tb/ and model/ stay the 1.0 design. The ECO's patches
 # are applied to a copy in its own build folder, which is synthesized with the
@@ -737,6 +759,10 @@ $(D16_SOURCE)/source.done: $(D16_BUILD)/source.inputs
 	rm -rf $(D16_SOURCE)/model/__pycache__ $(D16_SOURCE)/model/.pytest_cache
 	for patch in $(D16_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(D16_SOURCE) < $$patch || exit 1; done
 	touch $@
+
+# kufstein_gbx16's layout from its sources to GDS and views
+layout-gbx16: source-gbx16
+	$(MAKE) --no-print-directory gds views RELEASE=2.0
 
 # Release 1.3's layout is a functional ECO on a copy of the routed release
 # 1.2 database, by the steps of release 1.1's ECO, followed by a hold ECO.
@@ -1014,14 +1040,21 @@ drc-windows: scripts/drc_windows.py
 	python3 scripts/drc_windows.py --map $(DRC_RUNS)
 
 # checks: floorplan, scan and the PHY pin orders against their tables
-# Both checks run, and either fails the target.
+# Both checks run, and either fails the target. The floorplan check follows
+# no include, so it is given every settings file in the order that make
+# reads them. Releases 1.0 to 1.2 are held to flow/config.mk alone.
+FLOORPLAN_CHECK_CONFIGS := $(strip flow/config.mk $(if $(filter 2.0,$(RELEASE)),flow/config_1_2.mk $(FLOW_CONFIG)))
+# kufstein_gbx16's outline goal stands in its sign-off configuration
+FLOORPLAN_CHECK_LIMITS := $(strip --limits signoff/$(DESIGN).limits.toml $(if $(filter 2.0,$(RELEASE)),--goals $(SIGNOFF_CONFIG)))
+PIN_ORDER_TABLE := doc/pin_order$(if $(filter 2.0,$(RELEASE)),_gbx16).rst
+
 check: $(BUILD)/place.done
 	@status=0; \
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def \
-	  --config flow/config.mk --limits signoff/$(DESIGN).limits.toml --targets $(TARGETS_FILE) \
+	  --config $(FLOORPLAN_CHECK_CONFIGS) $(FLOORPLAN_CHECK_LIMITS) --targets $(TARGETS_FILE) \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef || status=1; \
-	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table doc/pin_order.rst || status=1; \
+	python3 scripts/pin_order.py check $(BUILD)/placed.def $(wildcard $(BUILD)/final.def) --table $(PIN_ORDER_TABLE) || status=1; \
 	exit $$status
 
 # scan enable held at 0 in func mode, on which the hold exception at the scan
@@ -1083,11 +1116,11 @@ scan-enable-check-bad: scripts/scan_enable_case.tcl tests/scan_enable_bad_databa
 	test $$caught -eq $(words $(SCAN_ENABLE_BAD))
 
 early: $(BUILD)/place.done
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/ci/early_$(BUILD_NAME)
 
 # crossings and netlist structure, on the placed design until a final one exists
 crossings: $(BUILD)/place.done
-	signoff run $(SIGNOFF_CONFIG) --only crossings,structure -D layout=$(BUILD)/placed.def --out build/ci/crossings
+	signoff run $(SIGNOFF_CONFIG) --only crossings,structure -D layout=$(BUILD)/placed.def --out build/ci/crossings_$(BUILD_NAME)
 
 # netlists of the placed design, one as placed and one without the scan outputs
 NETLIST_DIR := $(BUILD)/netlist
@@ -1107,7 +1140,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST))
 
 # four-state simulation from an unknown start, of the RTL and of the placed netlist
-XCHECK_FILES := rtl/models/fakeregfile_128x64.sv tests/xcheck_tb.sv
+XCHECK_FILES := rtl/models/fakeregfile_128x64.sv $(BENCH_DIR)/xcheck_tb.sv
 
 xcheck: xcheck-rtl xcheck-placed
 
@@ -1122,7 +1155,8 @@ xcheck-placed: $(PLACED_NETLIST)
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
 # run with the bench since the RTL freeze. The layout steps place release 1.2.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck
+CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck \
+	model-tests-gbx16 bench-gbx16 early-gbx16
 
 model-tests:
 	python3 -m pytest -q model
@@ -1134,6 +1168,19 @@ bench:
 eco-bench: eco-source
 	python3 -m pytest -q $(ECO_SOURCE)/model/test_lock_lost.py
 	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
+
+# kufstein_gbx16: model tests and bench on its patched sources, and the
+# early sign-off checks on its placed design
+CI_BENCH_CHECKS_GBX16 ?= lock,design,bench
+
+model-tests-gbx16: source-gbx16
+	python3 -m pytest -q $(D16_SOURCE)/model
+
+bench-gbx16: source-gbx16
+	signoff run signoff/kufstein_gbx16.toml --only $(CI_BENCH_CHECKS_GBX16) --out build/ci/bench_gbx16
+
+early-gbx16:
+	$(MAKE) --no-print-directory early RELEASE=2.0
 
 test:
 	@passed=0; failed=0; \
@@ -1183,7 +1230,16 @@ doc/images/release_1_3.png: $(R13_BUILD)/gds.done flow/image.tcl scripts/eco_cel
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/release_1_3_cells.png $@ --marks $(ECO_IMAGE_DIR)/release_1_3_marks.png
 
-image: doc/images/placed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png doc/images/release_1_3.png
+# picture of kufstein_gbx16's routed design with its clock wires
+D16_FINAL_DEF := $(D16_BUILD)/final.def
+
+doc/images/kufstein_gbx16_routed.png: $(D16_BUILD)/gds.done flow/image.tcl scripts/png_palette.py
+	@mkdir -p $(@D) $(ECO_IMAGE_DIR)
+	DEF=$(D16_FINAL_DEF) IMAGE=$(ECO_IMAGE_DIR)/kufstein_gbx16_routed.png IMAGE_WIDTH=800 IMAGE_CLOCK=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/kufstein_gbx16_routed.png $@
+
+image: doc/images/placed.png doc/images/kufstein_gbx16_routed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png doc/images/release_1_3.png
 
 # census of a routed release: cell area, power and hold buffers by class of
 # cell, and a shift-mode hold repair on a copy without the scan hop hold buffers
@@ -1240,12 +1296,52 @@ census: scripts/census.tcl scripts/census.py
 	  --cell-area $(CENSUS_CELL_AREA) --repair $(addprefix $(CENSUS_DIR)/repair_,kept_FF.tsv shift_FF.tsv shift_SS.tsv func_10_FF.tsv func_15_FF.tsv shift_15_FF.tsv) \
 	  --timing $(CENSUS_PREVIOUS) --output $(CENSUS_DIR)/census.rst
 
+# kufstein_gbx16: own checks
+# Each runs the generic check with RELEASE=2.0. The scan shift and four-state
+# benches are the derivative's copies, patched to its top. GBX16_OWN_CHECKS
+# need the final database.
+GBX16_OWN_CHECKS := check-gbx16 scan-sim-gbx16 targets-gbx16 views-gbx16 views-check-gbx16
+
+check-gbx16:
+	$(MAKE) --no-print-directory check RELEASE=2.0
+
+scan-sim-gbx16: source-gbx16
+	$(MAKE) --no-print-directory scan-sim RELEASE=2.0
+
+targets-gbx16:
+	$(MAKE) --no-print-directory targets RELEASE=2.0
+
+xcheck-gbx16: source-gbx16
+	$(MAKE) --no-print-directory xcheck RELEASE=2.0
+
+scan-enable-check-gbx16:
+	$(MAKE) --no-print-directory scan-enable-check RELEASE=2.0
+
+scan-enable-check-bad-gbx16:
+	$(MAKE) --no-print-directory scan-enable-check-bad RELEASE=2.0
+
+equiv-gbx16:
+	$(MAKE) --no-print-directory equiv RELEASE=2.0
+
+# sign-off's hold by class of end, failing under 8 ps at FF
+hold-classes-gbx16:
+	python3 scripts/hold_classes.py $(D16_SIGNOFF)/timing --below 8 --output $(D16_BUILD)/hold_classes.rst
+
+views-gbx16:
+	$(MAKE) --no-print-directory views RELEASE=2.0
+
+views-check-gbx16:
+	$(MAKE) --no-print-directory views-check RELEASE=2.0
+
+.PHONY: check-gbx16 scan-sim-gbx16 targets-gbx16 xcheck-gbx16 scan-enable-check-gbx16 scan-enable-check-bad-gbx16 \
+	equiv-gbx16 hold-classes-gbx16 views-gbx16 views-check-gbx16
+
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
 
-.PHONY: packages release-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \

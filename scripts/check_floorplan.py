@@ -104,13 +104,16 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_make_variables(path):
+def read_make_variables(paths):
+    """Variables of the settings files in the order that make reads them, a later file overriding
+    an earlier one. Include lines are not followed, so every file is named."""
     variables = {}
-    with open(path) as stream:
-        for line in stream:
-            found = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if found:
-                variables[found.group(1)] = found.group(2)
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                found = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*?)\s*$", line)
+                if found and not (found.group(2) == "?" and found.group(1) in variables):
+                    variables[found.group(1)] = found.group(3)
     return variables
 
 
@@ -429,9 +432,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+", help="settings files, included ones first")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--targets", required=True)
+    parser.add_argument("--goals", nargs="+", default=[], help="sign-off configurations whose goals count as well")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -440,6 +444,9 @@ def main():
     config = read_make_variables(args.config)
     with open(args.limits, "rb") as stream:
         limits = tomllib.load(stream)
+    for path in args.goals:
+        with open(path, "rb") as stream:
+            limits.setdefault("goal", []).extend(tomllib.load(stream).get("goal", []))
     with open(args.targets, "rb") as stream:
         targets = tomllib.load(stream)
     floorplan = read_def(args.floorplan)

@@ -9,7 +9,6 @@ import tomllib
 from collections import defaultdict
 from pathlib import Path
 
-DESIGN = "kufstein_gbx"
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER"}
 TREE_CELLS = re.compile(r"(BUF|HB|INV|CKINV)")
 # The hold repair names every buffer it inserts hold<N>, and no other step
@@ -221,6 +220,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="table of the floorplan database")
     parser.add_argument("--layout", required=True, nargs="+", help="tables of the layout, one for each mode and corner")
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--design", default="kufstein_gbx", help="prefix of the pending keys of the misses")
     args = parser.parse_args()
 
     with open(args.limits, "rb") as stream:
@@ -276,7 +276,7 @@ def main():
     if check.misses:
         rows = defaultdict(list)
         for key, text in check.misses:
-            rows[f"{DESIGN}_{key}"].append(text)
+            rows[f"{args.design}_{key}"].append(text)
         print("misses:")
         for key, texts in rows.items():
             print(f"{key}  " + "; ".join(texts))
