@@ -368,6 +368,8 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 # skew schedule's arrivals at SS and FF, the hold buffers and the PHY pin
 # orders
 DOC_TABLES := $(BUILD)/doc_tables
+# kufstein_gbx16's tables stand beside release 1.x's
+DOC_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_gbx16)
 
 doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
 	rm -rf $(DOC_TABLES)
@@ -378,7 +380,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    || { tail -20 $(DOC_TABLES)/func_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/skew_table.py --slow $(DOC_TABLES)/func_SS.tsv --fast $(DOC_TABLES)/func_FF.tsv \
-	  --targets $(TARGETS_FILE) --release $(RELEASE) --output doc/skew_schedule.rst
+	  --targets $(TARGETS_FILE) --release $(RELEASE) --schedule $(SKEW_SCHEDULE_FILE) --output doc/skew_schedule$(DOC_SUFFIX).rst
 	@for stage in 3_place 4_1_cts 4_cts 5_1_grt 5_route_before_eco 6_final; do \
 	  ODB=$(ORFS_RESULTS)/$$stage.odb PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(DOC_TABLES)/cells_$$stage.tsv \
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
@@ -389,8 +391,8 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
 	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv \
-	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers.rst
-	python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) --output doc/pin_order.rst
+	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers$(DOC_SUFFIX).rst
+	python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) $(if $(DOC_SUFFIX),--design $(DESIGN)) --output doc/pin_order$(DOC_SUFFIX).rst
 
 # whole sign-off from a clean checkout: the layouts and views of releases 1.0
 # and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
