@@ -1171,9 +1171,9 @@ eco-bench: eco-source
 	python3 -m pytest -q $(ECO_SOURCE)/model/test_lock_lost.py
 	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
 
-# kufstein_gbx16: model tests and bench on its patched sources, and the
-# early sign-off checks on its placed design
-CI_BENCH_CHECKS_GBX16 ?= lock,design,bench
+# kufstein_gbx16: model tests, bench, coverage and mutants on its patched
+# sources, and the early sign-off checks on its placed design
+CI_BENCH_CHECKS_GBX16 ?= lock,design,bench,coverage,mutants
 
 model-tests-gbx16: source-gbx16
 	python3 -m pytest -q $(D16_SOURCE)/model
