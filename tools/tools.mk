@@ -113,7 +113,7 @@ endef
 
 # One run of the top-level bench in the simulator, with the kit's models of
 # the clock gate and clock mux cells. It passes only when the last bench line
-# is BENCH PASS.
+# is BENCH PASS and no assertion failed, as a sign-off bench run does.
 # $(1): work folder, $(2): design and bench files, $(3): plusargs
 SIMULATION_BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
 	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
@@ -122,7 +122,8 @@ define run_bench
 $(SIMULATOR) sim $(2) $(SIMULATION_BENCH_CELLS) --top kufstein_gbx_tb --timescale 1ns/1ps -nospecify --seed 1 \
 	  --threads $(SIMULATION_THREADS) $(3) > $(1)/sim.log 2>&1; \
 	  grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log | tail -12; \
-	  test "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log | tail -1)" = "BENCH PASS"
+	  test "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log | tail -1)" = "BENCH PASS" && \
+	  ! grep -m1 'assertion failed' $(1)/sim.log
 endef
 
 tool-versions:
