@@ -1211,8 +1211,8 @@ Its sources are release 1.3's with the patches in
 in ``build/kufstein_gbx16/source``. Its layout is made with ``RELEASE=2.0``
 (``flow/config_gbx16.mk``), and its sign-off configuration is
 ``signoff/kufstein_gbx16.toml`` with its own limits file. The figures below
-come from its trial netlist and its settings. Its timing, power and IR drop
-are still to be measured on its own layout.
+come from its trial netlist and its settings. The timing, power and IR drop
+of its first layout are in the README and in run g02.
 
 Deskew buffers at sixteen lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1284,8 +1284,8 @@ words behind the others gives rows of up to 14 cycles at sixteen lanes,
 where twelve lanes at 12.5 Gb/s into eight stay at 4 cycles.
 
 The testbench's workload run reports the worst row latency at the end of the
-run (``ROW_LATENCY_MAX``). Its value at sixteen lanes is still to be
-measured.
+run (``ROW_LATENCY_MAX``). At sixteen lanes at 12.5 Gb/s into eight it is 5
+cycles, with at most 18 rows in flight.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
