@@ -6,7 +6,9 @@ deframed, descrambled and deskewed in eight two-port SRAMs, read back in
 stream order three words a cycle, and restriped onto two to eight transmit
 lanes at 25.78125 Gb/s with a new Interlaken framing layer. The block is one
 flat level, `kufstein_gbx`, clocked by `core_clk` at 931 ps, with a register
-port on `reg_clk` and sixteen scan chains on `scan_clk`.
+port on `reg_clk` and sixteen scan chains on `scan_clk`. Its sixteen-lane
+derivative, `kufstein_gbx16`, is in work and not released (section
+kufstein_gbx16 below).
 
 ![routed layout of release 1.3](doc/images/release_1_3.png)
 
@@ -49,6 +51,66 @@ Releases 1.0, 1.1 and 1.2 raise `ALIGN_ERROR` one row early when a lane is
 63 rows ahead of the read row. That state needs more than the 48 words of
 lane skew that the receive PHY may have, or transmit lanes that hold back
 their requests for as long (`doc/interface.rst`, Core registers).
+
+## kufstein_gbx16, the sixteen-lane derivative (in work, not released)
+
+The chip bridges sixteen receive lanes at 12.5 Gb/s, and the released block
+takes twelve. `kufstein_gbx16` is release 1.3's function at `RX_LANES` = 16
+under a top, GDS cell, abstract, netlist and views of its own name, in an
+outline of its own (specification, section kufstein_gbx16). Its sources are
+release 1.3's with the patches in `derivative/kufstein_gbx16/`, and its
+layout is made with `RELEASE=2.0` by release 1.2's methods, with hold
+repaired to 10 ps before and after routing. It will be release 2.0.
+`make signoff` builds and signs off the twelve-lane releases (about three
+hours), and `make signoff-gbx16` builds and signs off kufstein_gbx16 alone.
+The release runs of releases 1.0 to 1.3 are made by `make signoff
+SIGNOFF_FLAGS=--release`, and release 2.0's will be made by `make
+signoff-gbx16 SIGNOFF_FLAGS=--release`.
+
+![routed layout of kufstein_gbx16](doc/images/kufstein_gbx16_routed.png)
+
+kufstein_gbx16, routed: 205.362 x 128.520 um, the eight SRAMs across the
+middle, each between its two receive lanes, and the 1,088 receive pins on the
+south edge (run g02).
+
+**Status.** Closed: the RTL freeze (commit `9c68974`, run g01, placed at SS
+with +59.0 ps of setup before it, `runs/rtl_freeze_gbx16.rst`), the
+sixteen-lane bench with its run table, coverage and four mutant draws, the
+model at sixteen lanes, the derivative's review rows D1 and D2, and a first
+routed layout with GDS, views and every own check passing. Its first whole
+sign-off run (run g02) passed every check that it ran but `record`, which
+needs a run with `--record`; it ran outside the checkout, so `lock` was not
+compared. FIGURES_G03
+Open: the release of kufstein_gbx16 (closure and release 2.0 follow in their
+own work), the specification's limits do not yet carry its outline (the die
+area stands as a goal in `signoff/kufstein_gbx16.toml`), and the items in
+the open list below that name kufstein_gbx16.
+
+| Target | Specification | kufstein_gbx16, first pass | Source |
+|---|---|---|---|
+| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.7 ps (func SS) | sign-off, run g02 |
+| hold at FF by class: port, inside, scan hop, SRAM pin | >= 8 ps, both modes | func +14.6, +23.4, +26.6, +29.6 ps; shift +10.4, +23.4, +10.1, +29.6 ps | `make hold-classes-gbx16` on run g02's timing |
+| hold buffers | <= 3% of standard-cell area | 1.37% (2,102 cells, 164.8 um2) | `make targets-gbx16` |
+| insertion delay, unscheduled sinks | <= 350 ps | core_clk 301.6, reg_clk 142.1, scan_clk 319.4 ps at SS; 173.6, 191.6 ps (core, scan) at FF | `make targets-gbx16` |
+| skew, unscheduled sinks | <= 80 ps | core_clk 24.6, reg_clk 5.3, scan_clk 24.6 ps at SS; 24.3, 31.9 ps at FF | `make targets-gbx16` |
+| scheduled offsets after routing | plan +-20 ps, none beyond 150 ps | SRAM clocks -68.7 to -62.0 ps at SS (plan -60), -38.1 to -34.0 ps at FF (plan -34); other groups within 10.4 ps of 0 | `make targets-gbx16`, [skew schedule](doc/skew_schedule_gbx16.rst) |
+| static IR drop per rail | <= 2.5% | VDD 1.03%, VSS 1.09% (estimate: SRAMs at 3 mW) | sign-off, run g02 |
+| power, workload | | 114.53 mW (estimate for the SRAMs) | sign-off, run g02 |
+| SLVT instances | <= 25% | 0% | `make targets-gbx16` |
+| starting utilization | 54% | 54.09% | `make check-gbx16`, `make targets-gbx16` |
+| die area | fixed at the RTL freeze | 26,393 um2 (205.362 x 128.520 um, 1.60:1) | sign-off goal |
+| size | limit 100,000 cells | 70,981 synthesized, 12,064 um2 of standard cells after layout | synthesis, sign-off |
+| throughput, sixteen lanes at 12.5 Gb/s | >= 184.0 Gb/s | 185.06 Gb/s | bench workload |
+| row latency | <= 8 cycles | 5 | bench workload |
+| coverage | 90% lines and branches | 99.7%, 99.3% | sign-off |
+| mutants | sign-off draw and seeds 2, 3, 4 | 28/19, 29/19, 29/19, 28/18 of 30/20 | sign-off, bench README |
+| DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off, run g02 |
+| scan | 16 chains | 16 chains of 1,049 or 1,050 flops | `make check-gbx16`, `make scan-sim-gbx16` |
+| hand-off views | read back | every port within 5 ps | `make views-check-gbx16` |
+
+The figures come from the layout of commit `8145ad1` (layout settings
+unchanged since) and run g02; `runs/g02.rst` gives the run and its report
+lines.
 
 ## Targets and results
 
@@ -148,8 +210,26 @@ Nothing is open in `signoff/pending`. These points are open or were noticed
 and left as they are:
 
 * The Murphi models need the Debian package `rumur`, which `make signoff`
-  does not install; on a fresh machine the target fails at `model` until it
-  is installed (run s08).
+  does not install. The target now checks for it and every other command
+  that it needs (`make packages`) before any layout starts, and names the
+  package; in run s08 it failed at `model` after three hours of layouts.
+* kufstein_gbx16's bench holds transmit lanes three requests behind in its
+  full-queue case, where release 1.3's held them six. With six, rows took up
+  to 11 cycles at sixteen lanes and the read pointer's `row_latency_bound`
+  assertion stopped the run. Both skews lie outside the transmit port's
+  request rule, under which the specification bounds row latency, while the
+  assertion checks every row. The six-request case stays as a listed miss
+  (`make full-queue-case-gbx16` fails).
+* The lane dependence of the 63-rows-ahead case is explained in
+  kufstein_gbx16's bench README: the old compare goes wrong only when a lane
+  after the trailing one in the same row reaches its count before the read
+  pointer reads it, which depends on the trailing lane's lead and on slot-1
+  lanes being written a cycle late. With a lead of 0.1 word periods the
+  sixteen-lane sweep fails on the old read pointer at every lane and passes
+  on release 1.3's; the sweep on the twelve-lane bench of release 1.3 is
+  unchanged.
+* kufstein_gbx16's sign-off `rtl` check leaves 96 compare points to random
+  cycles, the transmit lanes' `ready_ones` counts, as release 1.3's does.
 * Release 1.3's setup slack at SS is +21.1 ps, against +50.6 ps in release
   1.2, on the read pointer's loop that its functional ECO placed and sized
   anew. The ECO's own sizing could not reach its 20 ps margin on the routed
@@ -161,10 +241,13 @@ and left as they are:
   netlist, so their cones were copied. The ECO flow is checked by sign-off's
   `equiv` and by the script's own comparison over four draws, not by a
   proof of its own.
-* The 63-rows-ahead case depends on timing: it fails on the old RTL only
-  with the trailing lane among lanes 0 to 5 and its words 0.3 word periods
-  ahead. Several mutant survivors rest on written arguments, and mutant 1 of
-  the seed-4 draw has no test (run b01, bench README).
+* The 63-rows-ahead case of release 1.3's bench depends on timing: it fails
+  on the old RTL only with the trailing lane among lanes 0 to 5 and its words
+  0.3 word periods ahead. Several mutant survivors rest on written arguments,
+  and mutant 1 of the seed-4 draw (settings taken on their level) has no
+  test in release 1.3's bench (run b01). kufstein_gbx16's seed-4 draw holds
+  a mutant of that description, and its bench catches it with a sweep of
+  short core resets across a restart's handshake.
 * DRC has seen 219 of the die's 273 windows of the release 1.2 layout in
   thirteen draws (run w01) and 173 of release 1.3's in six (run w02); the
   windows in no draw lie mostly over the SRAM row. The command offers no way
@@ -203,11 +286,12 @@ The design review table is `doc/design_review.rst`.
 | `tb/` | the self-checking top-level testbench and its README |
 | `model/` | the Python reference model, the cycle model and two Murphi models |
 | `eco/` | the patches of releases 1.1 and 1.3 on the sources of the release before them, with their design files |
+| `derivative/kufstein_gbx16/` | the patches that make kufstein_gbx16's RTL, bench, model and own-check benches from release 1.3's, with its design file |
 | `constraints/` | the SDC of both modes, and release 1.2's func-mode hold exception on the scan inputs |
 | `flow/` | the layout flow's settings and scripts (floorplan, pins, macros, power grid, scan, clock tree, routing, ECOs) |
 | `scripts/` | the project's own checks (floorplan and scan targets, PHY pin orders, clock and area targets, scan shift, views read-back) and the generators of the document tables and pictures |
 | `tests/` | test inputs that the project writes (`cases/`) and small benches of the own checks |
-| `signoff/` | the sign-off configurations of releases 1.0 to 1.3, the specification's limits, the own targets and the pending list |
+| `signoff/` | the sign-off configurations of releases 1.0 to 1.3 and of kufstein_gbx16, the specification's limits, the own targets and the pending list |
 | `doc/` | the specification, interface, integration notes, design review, and the generated skew schedule, hold-buffer and PHY pin-order tables |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence tool, with versions |
@@ -223,11 +307,16 @@ listed in [tools/README.rst](tools/README.rst). Build output goes to
 
 The layout targets build release 1.2 in `build/kufstein_gbx_1_2/`. With
 `RELEASE=1.0` they build release 1.0 in `build/kufstein_gbx/`, on which the
-release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
+release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`. With
+`RELEASE=2.0` they build kufstein_gbx16 in `build/kufstein_gbx16/`.
+`make packages` lists any command or Python module that `make signoff` needs
+and the machine lacks: the Debian packages `rumur` (the Murphi models),
+`gcc`, `patch` and `python3-pytest`, the `klayout` Python module, OpenROAD's
+`openroad` and `sta`, and the tools above.
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: model tests, lock, design and bench checks, the benches of releases 1.1 and 1.3 on their patched sources, the `limits` case on the old and new RTL, the placement of release 1.2, floorplan check, scan enable proof and its bad inputs, equivalence, early sign-off and the four-state simulation |
+| `make test` | the test command of CI: model tests, lock, design and bench checks, the benches of releases 1.1 and 1.3 on their patched sources, the `limits` case on the old and new RTL, the placement of release 1.2, floorplan check, scan enable proof and its bad inputs, equivalence, early sign-off and the four-state simulation, then kufstein_gbx16's model tests, bench with coverage and mutants, and its placement and early sign-off |
 | `make place` | synthesis, floorplan and placement |
 | `make cts`, `make route`, `make eco`, `make gds` | the later layout stages: clock tree, routing, the repair stage on the routed database, and the final database with its GDS |
 | `make check` | the floorplan, scan and PHY pin-order check of the placed (and, once built, the final) DEF |
@@ -249,6 +338,13 @@ release 1.1 ECO is made in `build/kufstein_gbx_lane_lock_lost/`.
 | `make hold-classes-1.3`, `make hold-compare-1.3` | hold at FF by class of end from release 1.3's sign-off run, which fails under 8 ps, and the flow's hold against it |
 | `make bench-1.3`, `make limits-case` | release 1.3's model tests and bench, and the `limits` run on the release 1.1 RTL, where it must fail, and on release 1.3's, where it must pass |
 | `make signoff-1.3` | release 1.2's layout and views, release 1.3's layout and views, release 1.3's own checks and then its whole sign-off (with `--record`, or the flags in `SIGNOFF_FLAGS`); about an hour and a half |
+| `make packages` | checks that every command and Python module that `make signoff` needs is installed; `make signoff`, `make signoff-1.3` and `make signoff-gbx16` run it first |
+| `make releases` | the layouts of releases 1.0 to 1.3 from a clean checkout, their DEFs against the release runs' and their abstracts against release 1.0's, without sign-off runs (about 40 minutes) |
+| `make source-gbx16`, `make layout-gbx16` | kufstein_gbx16's sources, patched from `derivative/kufstein_gbx16/` on release 1.3's, and its layout, GDS and views (`RELEASE=2.0`) |
+| `make check-gbx16`, `make scan-sim-gbx16`, `make targets-gbx16`, `make xcheck-gbx16`, `make scan-enable-check-gbx16`, `make scan-enable-check-bad-gbx16`, `make equiv-gbx16`, `make views-gbx16`, `make views-check-gbx16`, `make hold-classes-gbx16` | kufstein_gbx16's own checks, and hold at FF by class of end from its sign-off run, which fails under 8 ps |
+| `make model-tests-gbx16`, `make bench-gbx16`, `make early-gbx16` | kufstein_gbx16's model tests, its bench with coverage and mutants, and the early sign-off of its placed design (in CI) |
+| `make full-queue-case-gbx16` | release 1.3's six-request full-queue case on kufstein_gbx16, a listed miss that fails |
+| `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`); kept apart from `make signoff`, which the twelve-lane releases fill for about three hours |
 | `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the own checks of all four and the Murphi models, and then the whole sign-off of each, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them the release runs) |
 
 The final routed database of release 1.2 is
