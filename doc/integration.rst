@@ -754,8 +754,7 @@ hold slacks, port timing, IR drop, power and chain order) belong to
      - ``kufstein_gbx16``
    * - die
      - 205.956 × 128.520 um
-     - 205.362 × 128.520 um from the trial netlist, to be fixed at RTL
-       freeze
+     - 205.362 × 128.520 um, fixed at the RTL freeze
    * - receive lanes
      - 12
      - 16
@@ -773,10 +772,10 @@ hold slacks, port timing, IR drop, power and chain order) belong to
      - ``0x4B47_1008``
    * - scan chains
      - 16 of 939 flops (release 1.3)
-     - 16 of 1,049 or 1,050 flops in the trial netlist
+     - 16 of 1,049 or 1,050 flops
    * - hold at FF on every class of end, both modes
      - at least 10.1 ps (release 1.3)
-     - at least 8 ps, to be met by the flow
+     - at least 10.1 ps in its first layout (run g02), by the flow alone
 
 The south pins stand in lane order from the west end, pin k being
 ``rx_word[67l+b]`` for b < 67 and ``rx_valid[l]`` for b = 67, with
@@ -796,7 +795,7 @@ views will be named after the cell.
    * - Item
      - Location
      - State
-   * - trial netlist
+   * - netlist of the RTL freeze
      - ``build/kufstein_gbx16/synth/kufstein_gbx16.v``
      - built
    * - floorplan
@@ -804,16 +803,16 @@ views will be named after the cell.
      - built
    * - GDS, final DEF, netlist and SDC
      - ``build/kufstein_gbx16/final.*``
-     - to come
+     - built, first pass (run g02)
    * - hand-off views
      - ``build/kufstein_gbx16/views/``: ``kufstein_gbx16.gds``,
        ``kufstein_gbx16.lef``, ``kufstein_gbx16.v``, ``kufstein_gbx16.spef``,
        ``kufstein_gbx16_func_SS.lib`` and the other three models,
        ``kufstein_gbx16_func.sdc`` and ``kufstein_gbx16_shift.sdc``
-     - to come
+     - built and read back (``make views-check-gbx16``), first pass
    * - pin order tables
      - :doc:`pin_order_gbx16`
-     - from the placed design, to be checked against the final DEF
+     - from the final DEF of the first pass
    * - sign-off
      - ``signoff/kufstein_gbx16.toml``
-     - not yet run in full
+     - first whole runs g02 and g03; not released
