@@ -313,10 +313,10 @@ The register side sees a ``core_rst_n`` pulse of any length.
 Supply
 ------
 
-The block's supply pins are its M9 straps, nine of VDD and nine of VSS, each
+The block's supply pins are its M9 straps, nine of VDD and ten of VSS, each
 1.6 um wide and running the full core height. The VSS straps are centred
 7.56 um from the die's west edge and every 21.6 um after, and each VDD strap
-3.6 um east of a VSS strap. The chip grid connects to them. Signals inside
+3.6 um east of one of the first nine VSS straps. The chip grid connects to them. Signals inside
 the block use M1 to M7, and M8 and M9 carry only the supply.
 
 The block's static IR drop is limited to 2.5% of the supply on each rail,
@@ -327,7 +327,7 @@ s03), from 112.9 mW at the workload, of which the SRAM row draws 71.5 mW.
 The drop from the bumps to those pins is the chip's share, and it must be
 budgeted by the chip in addition to the block's, because the drops add.
 Under the same 2.5%, about 10 mV (1.4%) is left to the chip. The chip grid
-should feed all nine straps of each net along their full height, because the
+should feed every strap of each net along its full height, because the
 SRAM row across the middle draws most of the current.
 
 Test
