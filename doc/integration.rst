@@ -316,8 +316,9 @@ Supply
 The block's supply pins are its M9 straps, nine of VDD and ten of VSS, each
 1.6 um wide and running the full core height. The VSS straps are centred
 7.56 um from the die's west edge and every 21.6 um after, and each VDD strap
-3.6 um east of one of the first nine VSS straps. The chip grid connects to them. Signals inside
-the block use M1 to M7, and M8 and M9 carry only the supply.
+3.6 um east of one of the first nine VSS straps. The chip grid connects to
+them. Signals inside the block use M1 to M7, and M8 and M9 carry only the
+supply.
 
 The block's static IR drop is limited to 2.5% of the supply on each rail,
 counted from its M9 pins, at the typical corner with 3 mW for each of its
