@@ -17,8 +17,10 @@ middle and the cells that its two ECOs added to release 1.2 in orange: the
 new read pointer logic south-west of the SRAM row and delay cells for hold,
 most of them at the receive inputs on the south edge (run f01).
 
-**Status: release 1.3 is released** (commit `977adac`; later commits
-change records and documents only). Release 1.3 fixes a fault of the deskew
+**Status: release 1.3 is released** (commit `977adac`; later commits add
+kufstein_gbx16 and change targets, records and documents, and `make
+releases` in clean clones of `b94e4d1` and `df61d1f` rebuilt the DEFs of
+releases 1.0 to 1.3 byte for byte, run s09). Release 1.3 fixes a fault of the deskew
 read pointer that releases 1.0 to 1.2 carry, keeps at least 8 ps of hold at
 FF on every timed end in both modes, and adds tests of the receive lane's
 lock logic. It is release 1.2's layout with two ECOs: the read pointer fix
@@ -78,9 +80,14 @@ with +59.0 ps of setup before it, `runs/rtl_freeze_gbx16.rst`), the
 sixteen-lane bench with its run table, coverage and four mutant draws, the
 model at sixteen lanes, the derivative's review rows D1 and D2, and a first
 routed layout with GDS, views and every own check passing. Its first whole
-sign-off run (run g02) passed every check that it ran but `record`, which
-needs a run with `--record`; it ran outside the checkout, so `lock` was not
-compared. FIGURES_G03
+sign-off run (run g02, in a work tree outside the checkout, without
+`--record`) passed every check that it ran but `record`. `make
+signoff-gbx16` from a clean clone of `ed98787` beside the lock (run g03)
+then rebuilt the same layout byte for byte, passed every own check and
+ended with **SIGNOFF PASS** (28 checks, `lock` passing), with hold at least
+8 ps at FF on every class of end in both modes. It is not signed off as a
+release: no release run was made.
+
 Open: the release of kufstein_gbx16 (closure and release 2.0 follow in their
 own work), the specification's limits do not yet carry its outline (the die
 area stands as a goal in `signoff/kufstein_gbx16.toml`), and the items in
@@ -88,8 +95,8 @@ the open list below that name kufstein_gbx16.
 
 | Target | Specification | kufstein_gbx16, first pass | Source |
 |---|---|---|---|
-| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.7 ps (func SS) | sign-off, run g02 |
-| hold at FF by class: port, inside, scan hop, SRAM pin | >= 8 ps, both modes | func +14.6, +23.4, +26.6, +29.6 ps; shift +10.4, +23.4, +10.1, +29.6 ps | `make hold-classes-gbx16` on run g02's timing |
+| setup slack, SS, 5% OCV, 28 ps uncertainty | >= 0 | +48.7 ps (func SS) | sign-off, runs g02 and g03 |
+| hold at FF by class: port, inside, scan hop, SRAM pin | >= 8 ps, both modes | func +14.6, +23.4, +26.6, +29.6 ps; shift +10.4, +23.4, +10.1, +29.6 ps | `make hold-classes-gbx16`, run g03 |
 | hold buffers | <= 3% of standard-cell area | 1.37% (2,102 cells, 164.8 um2) | `make targets-gbx16` |
 | insertion delay, unscheduled sinks | <= 350 ps | core_clk 301.6, reg_clk 142.1, scan_clk 319.4 ps at SS; 173.6, 191.6 ps (core, scan) at FF | `make targets-gbx16` |
 | skew, unscheduled sinks | <= 80 ps | core_clk 24.6, reg_clk 5.3, scan_clk 24.6 ps at SS; 24.3, 31.9 ps at FF | `make targets-gbx16` |
@@ -106,11 +113,12 @@ the open list below that name kufstein_gbx16.
 | mutants | sign-off draw and seeds 2, 3, 4 | 28/19, 29/19, 29/19, 28/18 of 30/20 | sign-off, bench README |
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off, run g02 |
 | scan | 16 chains | 16 chains of 1,049 or 1,050 flops | `make check-gbx16`, `make scan-sim-gbx16` |
-| hand-off views | read back | every port within 5 ps | `make views-check-gbx16` |
+| hand-off views | read back | within 1.5 ps of the block | `make views-check-gbx16` |
 
-The figures come from the layout of commit `8145ad1` (layout settings
-unchanged since) and run g02; `runs/g02.rst` gives the run and its report
-lines.
+The figures come from the layout of commit `8145ad1`, whose DEF run g03
+rebuilt byte for byte from commit `ed98787`, and from the sign-off runs g02
+and g03, which read the same figures; `runs/g02.rst` and `runs/g03.rst` give
+the runs and their report lines.
 
 ## Targets and results
 
