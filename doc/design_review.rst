@@ -174,7 +174,8 @@ apart from those of the block.
        1.3's hold ECO did, and the margin before routing is at least as
        large. The hold-by-class report fails when any class reads under
        8 ps at FF.
-     - hold at FF by class and mode in the derivative's sign-off run; the
+     - hold at FF by class and mode in the derivative's sign-off runs g02
+       and g03 (every class at least +10.1 ps, from the flow alone); the
        hold-by-class report fails on release 1.2's sign-off timing (func
        port +7.2 ps, shift port +4.5 ps)
    * - D2
