@@ -238,11 +238,11 @@ and left as they are:
   unchanged.
 * kufstein_gbx16's sign-off `rtl` check leaves 96 compare points to random
   cycles, the transmit lanes' `ready_ones` counts, as release 1.3's does.
-* CI took 44 minutes in a rehearsal (`.ci/run` in a clean clone of
-  `df61d1f` with an empty `HOME`, 16 steps passed, with other runs on the
-  machine), against the 20 minutes it aims at, since kufstein_gbx16's bench
-  with coverage and mutants (9 minutes) and its placement with the early
-  sign-off (8 minutes) joined it.
+* CI took 44 and 42 minutes in two rehearsals (`.ci/run` in clean clones of
+  `df61d1f` and `0e24db0` with an empty `HOME`, 16 steps passed each time,
+  the first with other runs on the machine), against the 20 minutes it aims
+  at, since kufstein_gbx16's bench with coverage and mutants (9 minutes) and
+  its placement with the early sign-off (8 minutes) joined it.
 * Release 1.3's setup slack at SS is +21.1 ps, against +50.6 ps in release
   1.2, on the read pointer's loop that its functional ECO placed and sized
   anew. The ECO's own sizing could not reach its 20 ps margin on the routed
