@@ -273,6 +273,9 @@ Transmit PHY
 * The requests of all active lanes come within one word period (three
   cycles) of one another, counted in words since the restart, as they do
   from serializers that share one PLL and word clock.
+* Each active lane's k-th request after a restart comes at the k-th tick of
+  a word clock of 24 ticks in every 67 cycles or at most three cycles after
+  it, as the serializers request.
 * The word requested in cycle t stands on ``tx_word`` from cycle t+2 until
   the next requested word replaces it.
 

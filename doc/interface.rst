@@ -151,9 +151,12 @@ A lane's ``tx_req`` asks for the next word. The word requested in cycle t
 stands on ``tx_word`` from cycle t+2 and stays there until the next requested
 word replaces it. ``tx_req`` may be 1 in at most one of any two consecutive
 cycles, and the active lanes' requests must come within one word period
-(three cycles) of one another, counted in words since the restart. Lanes at or above M, and all lanes while the core is in reset or
-clearing, drive zero and ignore requests. After a restart each active lane
-starts with a sync word at its first request.
+(three cycles) of one another, counted in words since the restart. Each
+active lane's k-th request after a restart must come at the k-th tick of a
+word clock of 24 ticks in every 67 cycles or at most three cycles after it,
+as the serializers request. Lanes at or above M, and all lanes while the core
+is in reset or clearing, drive zero and ignore requests. After a restart each
+active lane starts with a sync word at its first request.
 
 Register port
 -------------
@@ -183,7 +186,8 @@ after it.
    :header-rows: 1
 
    * - Access
-     - Acknowledge, in ``reg_clk`` cycles after the request is first seen
+     - Acknowledge, in ``reg_clk`` cycles after the first cycle in which
+       ``reg_req`` is 1
    * - register-domain read or write
      - 1 to 2
    * - ``LINK_CFG`` or ``FRAME_CFG`` write during a pending capture
@@ -218,8 +222,10 @@ Register-domain registers
    * - ``0x004``
      - ``CONTROL``
      - RW
-     - 0 ``RESTART``: writing 1 requests a restart; reads 1 until the core
-       has captured the settings, also while the core is in reset
+     - 0 ``RESTART``: writing 1 requests a restart. Reads 1 from a write of
+       1, or from the core's request for settings after its reset, until the
+       core has captured the settings, also across a core reset. Without a
+       pending restart, a core reset leaves it 0 while the core is in reset.
      - 0
    * - ``0x008``
      - ``LINK_CFG``
@@ -236,17 +242,21 @@ Register-domain registers
      - ``PORT_STATUS``
      - RO
      - 0 ``SETTINGS_VALID`` (the shadow is valid), 1 ``CAPTURE_PENDING``
-       (a capture has been requested from a running core and not yet
-       taken; 0 while the core is in reset), 2 ``CORE_IN_RESET``
+       (a capture has been requested, by a ``RESTART`` write or by the core
+       after its reset, and not yet taken; 0 while the core is in reset), 2
+       ``CORE_IN_RESET``
      - 1
 
 Core registers
 ~~~~~~~~~~~~~~
 
 These are read through the status handshake. All are read-only, and all but
-the applied settings clear at restart. A read returns ``0x8000_0000`` when
-the register side sees the core in reset at any time before the core's
-answer arrives, for any address from ``0x100`` to ``0x1FF``. ``ALIGNED`` and
+the applied settings clear at restart. A read that the core answers between
+the end of a core reset and the capture that follows it returns the defaults
+of ``LINK_CFG`` and ``FRAME_CFG`` in the applied fields and 0 in every other
+bit. A read returns ``0x8000_0000`` when the register side sees the core in
+reset at any time before the core's answer arrives, for any address from
+``0x100`` to ``0x1FF``. ``ALIGNED`` and
 ``LANE_ALIGNED`` keep their values after an alignment error until the next
 restart. With invalid settings, the applied fields show the values as
 captured, even where they lie out of range, and ``ALIGNED`` carries no

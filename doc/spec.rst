@@ -83,8 +83,10 @@ order with the data words.
        CRC32
      - yes
 
-A sync word is recognized by all 64 payload bits, whatever its framing bits.
-Skip and diagnostic words are recognized by bits 63:58 after descrambling.
+A sync word is recognized by all 64 payload bits, whatever its framing bits,
+at position 0 and while the lane searches. From position 2 on, a word with
+the sync pattern is descrambled like any other word. Skip and diagnostic
+words are recognized by bits 63:58 after descrambling.
 
 Metaframe
 ~~~~~~~~~
@@ -125,8 +127,8 @@ CRC32
 Each metaframe carries a CRC32 with the Castagnoli polynomial ``0x1EDC6F41``,
 in the diagnostic word's bits 31:0. It covers the payload bits 63:0 of every
 word of the metaframe, from the sync word to the diagnostic word, before
-scrambling. The scrambler state field of the scrambler-state word and the
-CRC32 field of the diagnostic word are taken as zeros. Bits are taken from
+scrambling. Bits 57:0 of the word at position 1 and bits 31:0 of the word at
+position L-1 are taken as zeros, whatever those words are. Bits are taken from
 bit 63 down to bit 0 of each word, most significant first, without
 reflection. The register starts at ``0xFFFFFFFF``, each bit d updates it as
 ``crc = (crc << 1) xor (crc[31] xor d ? 0x1EDC6F41 : 0)``, and the field
@@ -229,12 +231,13 @@ Alignment
 ~~~~~~~~~
 
 Lanes lock independently. Once all N lanes are locked, the aligner arms when
-lane 0 reaches position L/2 of its metaframe. Each lane then writes from the
-first payload word after its next sync word, its alignment word, into row 0.
-The read side starts only when every active lane has received its
-alignment word. Lane skew of up to 48 words is absorbed. Skew of L/2 words or
-more is not detected: such a lane aligns one metaframe early, and its write
-counts still agree with lane 0's at every sync word.
+lane 0 reaches position L/2 of its metaframe. Each lane's alignment word is
+its next sync word, and the lane writes from the first payload word after it
+into row 0. A locked lane aligns on that position even when the word there is
+not a sync word. The read side starts only when every active lane has
+received its alignment word. Lane skew of up to 48 words is absorbed. Skew of
+L/2 words or more is not detected: such a lane aligns one metaframe early, and
+its write counts still agree with lane 0's at every sync word.
 
 After alignment, each lane's write count at its k-th sync word must equal
 lane 0's write count at lane 0's k-th sync word. The alignment error is raised
@@ -342,7 +345,10 @@ applies the same choice when it reaches the slot. A lane that falls more than
 seven slots behind the first raises the transmit skew error.
 
 Until the link is up, every payload slot carries a skip word, so that the
-transmit lanes send complete metaframes.
+transmit lanes send complete metaframes. When the link goes down, a slot whose
+choice has already been made keeps it on every lane, every later payload slot
+carries a skip word, and the words left in the payload storage are dropped at
+the next restart.
 
 The diagnostic word's lane status bit is 1, and its link status bit is 1
 while the link is up.
