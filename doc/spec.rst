@@ -339,8 +339,9 @@ Every active transmit lane must carry the same output rows between two sync
 words, or a receiver at the far end would join words of different rows. The
 choice between payload and skip is therefore made once for each slot number,
 for all M lanes, by the first lane that reaches that slot. It chooses payload
-only when every lane holds its word of the next output row, which is true
-once the crossbar has written the last word of that row. Each other lane
+if, and only if, every lane holds its word of the next output row in its
+payload storage, which is true once the crossbar has written the last word
+of that row. Each other lane
 applies the same choice when it reaches the slot. A lane that falls more than
 seven slots behind the first raises the transmit skew error.
 
