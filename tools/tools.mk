@@ -126,6 +126,24 @@ $(SIMULATOR) sim $(2) $(SIMULATION_BENCH_CELLS) --top kufstein_gbx_tb --timescal
 	  ! grep -m1 'assertion failed' $(1)/sim.log
 endef
 
+# Reset edges inside a reg_clk setup window, on a synthesized netlist. The
+# bench's flop model stands in for the kit's sequential cells and takes a
+# random value where D changed within the window before the clock edge, so
+# the netlist must be the synthesis output (RVT cells, no scan flops).
+# $(1): work folder, $(2): netlist, $(3): seed
+RESET_SPLIT_TRIALS := 12
+RESET_SPLIT_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+	AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+
+define run_reset_split
+rm -rf $(1) && mkdir -p $(1); \
+	$(SIMULATOR) sim tests/meta_cells.v tests/reset_split_tb.sv $(2) rtl/models/fakeregfile_128x64.sv \
+	  $(RESET_SPLIT_CELLS) --top reset_split_tb --timescale 1ns/1ps -nospecify --seed $(3) \
+	  --threads $(SIMULATION_THREADS) +trials=$(RESET_SPLIT_TRIALS) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|RESET SPLIT)' $(1)/sim.log | tail -12; \
+	  test $$status -eq 0 && grep -q '^RESET SPLIT PASS' $(1)/sim.log
+endef
+
 tool-versions:
 	@$(SYNTHESIS_TOOL) --version
 	@$(LAYOUT_TOOL) --version
