@@ -3,18 +3,20 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # layouts
-# Targets build release 1.2 unless RELEASE=1.0 or RELEASE=2.0 is given.
+# Targets build release 1.2 unless RELEASE=1.0, 1.4 or 2.0 is given.
 # Release 1.0 is the database on which the release 1.1 ECO is made, and its
-# settings stay as they were, so that its DEF does not move. RELEASE=2.0 is
-# the sixteen-lane derivative kufstein_gbx16.
+# settings stay as they were, so that its DEF does not move. RELEASE=1.4 is
+# the twelve-lane block with the mends of release 1.4, and RELEASE=2.0 the
+# sixteen-lane derivative kufstein_gbx16, which has them too.
 RELEASE ?= 1.2
 DESIGN := $(if $(filter 2.0,$(RELEASE)),kufstein_gbx16,$(BLOCK))
 RTL_1_0 := $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 BUILD_1_0 := $(CURDIR)/build/$(BLOCK)
 SOURCE_1_1 := build/$(BLOCK)_lane_lock_lost/source
+SOURCE_1_4 := build/$(BLOCK)_1_4/source
 SOURCE_2_0 := build/kufstein_gbx16/source
-# benches of the own checks, the derivative's patched copies for RELEASE=2.0
-BENCH_DIR := $(if $(filter 2.0,$(RELEASE)),$(SOURCE_2_0)/tests,tests)
+# benches of the own checks, the patched copies for RELEASE=1.4 and 2.0
+BENCH_DIR := $(if $(filter 1.4,$(RELEASE)),$(SOURCE_1_4)/tests,$(if $(filter 2.0,$(RELEASE)),$(SOURCE_2_0)/tests,tests))
 RTL_2_0 := $(RTL_1_0:rtl/$(BLOCK).sv=rtl/kufstein_gbx16.sv)
 
 ifeq ($(RELEASE),1.0)
@@ -38,11 +40,22 @@ TARGETS_FILE := signoff/$(BLOCK)_1_2.targets.toml
 SYNTHESIS_FRACTIONAL := 1
 EXTRACTION := signoff
 RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_1_1)/source.done
+else ifeq ($(RELEASE),1.4)
+BUILD_NAME := $(BLOCK)_1_4
+RTL := $(addprefix $(SOURCE_1_4)/,$(RTL_1_0))
+SDC := build/$(BUILD_NAME)/$(BLOCK).sdc
+SDC_SOURCES := constraints/$(BLOCK)_1_4.sdc constraints/$(BLOCK)_scan.sdc
+FLOW_CONFIG := flow/config_1_4.mk
+SIGNOFF_CONFIG := signoff/$(BLOCK)_1_4.toml
+TARGETS_FILE := signoff/$(BLOCK)_1_4.targets.toml
+SYNTHESIS_FRACTIONAL := 1
+EXTRACTION := signoff
+RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_1_4)/source.done
 else ifeq ($(RELEASE),2.0)
 BUILD_NAME := $(DESIGN)
 RTL := $(addprefix $(SOURCE_2_0)/,$(RTL_2_0))
 SDC := build/$(BUILD_NAME)/$(DESIGN).sdc
-SDC_SOURCES := constraints/$(BLOCK).sdc constraints/$(BLOCK)_scan.sdc
+SDC_SOURCES := constraints/$(BLOCK)_1_4.sdc constraints/$(BLOCK)_scan.sdc
 FLOW_CONFIG := flow/config_gbx16.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 TARGETS_FILE := signoff/$(DESIGN).targets.toml
@@ -50,14 +63,17 @@ SYNTHESIS_FRACTIONAL := 1
 EXTRACTION := signoff
 RTL_SOURCE_DONE := $(CURDIR)/$(SOURCE_2_0)/source.done
 else
-$(error RELEASE must be 1.0, 1.2 or 2.0)
+$(error RELEASE must be 1.0, 1.2, 1.4 or 2.0)
 endif
 
 BUILD := $(CURDIR)/build/$(BUILD_NAME)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
-BASE_SDC := constraints/$(BLOCK).sdc
+# Releases 1.0 to 1.3 keep their constraints. Release 1.4 and kufstein_gbx16
+# bound the reset ports only at the synchronizers' clear pins.
+RELEASED_SDC := constraints/$(BLOCK).sdc
+BASE_SDC := $(if $(filter 1.4 2.0,$(RELEASE)),constraints/$(BLOCK)_1_4.sdc,$(RELEASED_SDC))
 SYNTHESIS_SDC := $(BASE_SDC)
-FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 2.0,$(RELEASE)),flow/config_1_2.mk) $(FLOW_CONFIG))
+FLOW_CONFIGS := $(sort flow/config.mk $(if $(filter 1.4 2.0,$(RELEASE)),flow/config_1_2.mk) $(FLOW_CONFIG))
 SIGNOFF_MODE ?= func
 
 ORFS_WORK := $(BUILD)/orfs
@@ -79,7 +95,7 @@ outline: $(NETLIST)
 FLOORPLAN_SCRIPTS := $(FLOW_CONFIGS) flow/layer_rc.tcl flow/post_floorplan.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/macro_lef.py
 PLACE_SCRIPTS := flow/scan_stitch.tcl flow/post_detail_place.tcl flow/report_timing.tcl flow/write_def.tcl
-GRT_SCRIPTS := $(if $(filter 1.2 2.0,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
+GRT_SCRIPTS := $(if $(filter 1.2 1.4 2.0,$(RELEASE)),flow/pre_global_route.tcl flow/post_global_route.tcl)
 # kufstein_gbx16 has a schedule of its own, planned from its placed design
 SKEW_SCHEDULE_FILE := flow/$(if $(filter 2.0,$(RELEASE)),skew_schedule_gbx16.tcl,skew_schedule.tcl)
 export SKEW_SCHEDULE := $(CURDIR)/$(SKEW_SCHEDULE_FILE)
@@ -229,7 +245,7 @@ endif
 # both corners loaded, the port budgets of the fast corner counted from
 # another register's clock, which read a receive input's hold 6 ps better
 # than a session of the fast corner alone (run m03).
-ECO_SESSIONS := $(if $(filter 1.2 2.0,$(RELEASE)),fast slow,both)
+ECO_SESSIONS := $(if $(filter 1.2 1.4 2.0,$(RELEASE)),fast slow,both)
 
 # ECO on the routed database: nets left with router violations routed again,
 # then hold, slew and capacitance misses mended one mode at a time, each on
@@ -248,10 +264,10 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	  || { tail -5 $(BUILD)/route_extract.log; exit 1; }
 	$(call stage_timing,route,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/route.spef,1)
 	for mode in func shift; do for corners in $(ECO_SESSIONS); do \
-	  session=$${mode}$(if $(filter 1.2 2.0,$(RELEASE)),_$${corners}); \
+	  session=$${mode}$(if $(filter 1.2 1.4 2.0,$(RELEASE)),_$${corners}); \
 	  $(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco_$$session.spef,$(BUILD)/eco_extract_$$session.log) || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$session \
-	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2 2.0,$(RELEASE)),CORNERS=$$corners) || exit 1; \
+	    ECO_MODE=$$mode ECO_SPEF=$(BUILD)/eco_$$session.spef $(if $(filter 1.2 1.4 2.0,$(RELEASE)),CORNERS=$$corners) || exit 1; \
 	done; done
 	$(call run_extraction,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,$(BUILD)/eco_extract.log)
 	$(call stage_timing,eco,$(ORFS_RESULTS)/5_route.odb,$(BUILD)/eco.spef,1)
@@ -368,8 +384,8 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 # skew schedule's arrivals at SS and FF, the hold buffers and the PHY pin
 # orders
 DOC_TABLES := $(BUILD)/doc_tables
-# kufstein_gbx16's tables stand beside release 1.x's
-DOC_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_gbx16)
+# the tables of release 1.4 and kufstein_gbx16 stand beside release 1.2's
+DOC_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_gbx16,$(if $(filter 1.4,$(RELEASE)),_1_4))
 
 doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scripts/skew_table.py scripts/hold_buffers.py scripts/pin_order.py
 	rm -rf $(DOC_TABLES)
@@ -386,7 +402,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	    $(call run_layout,scripts/targets.tcl) > $(DOC_TABLES)/cells_$$stage.log 2>&1 || { tail -20 $(DOC_TABLES)/cells_$$stage.log; exit 1; }; \
 	done
 	python3 scripts/hold_buffers.py $(DOC_TABLES)/cells_6_final.tsv --targets $(TARGETS_FILE) --release $(RELEASE) \
-	  --last-stage "$(if $(filter 1.2 2.0,$(RELEASE)),post-route repair$(comma) each mode and corner in a session of its own,ECO on the routed database$(comma) both modes)" \
+	  --last-stage "$(if $(filter 1.2 1.4 2.0,$(RELEASE)),post-route repair$(comma) each mode and corner in a session of its own,ECO on the routed database$(comma) both modes)" \
 	  --stage "floorplan and placement repair" $(DOC_TABLES)/cells_3_place.tsv \
 	  --stage "clock tree, func-mode repair" $(DOC_TABLES)/cells_4_1_cts.tsv \
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
@@ -615,6 +631,7 @@ $(ECO_BUILD)/synth.inputs: $(ECO_SOURCE)/source.done FORCE
 
 $(ECO_NETLIST): RTL := $(ECO_RTL)
 $(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_FRACTIONAL :=
+$(ECO_NETLIST) $(ECO_BUILD)/synth.inputs: SYNTHESIS_SDC := $(RELEASED_SDC)
 $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(@D))
@@ -741,9 +758,34 @@ $(R13_SOURCE)/source.done: $(R13_BUILD)/source.inputs
 	for patch in $(R13_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(R13_SOURCE) < $$patch || exit 1; done
 	touch $@
 
-# kufstein_gbx16, the sixteen-lane derivative, is release 1.3's function at
+# Release 1.4 mends four faults of release 1.3 and is laid out anew with
+# RELEASE=1.4, in release 1.3's outline and pins. Its patches apply to a copy
+# of the release 1.3 sources.
+R14_DIR := patches/release_1_4
+R14_BUILD := $(CURDIR)/build/$(BLOCK)_1_4
+R14_SOURCE := $(CURDIR)/$(SOURCE_1_4)
+R14_PATCHES := $(sort $(wildcard $(R14_DIR)/*.patch))
+
+source-1.4: $(R14_SOURCE)/source.done
+
+$(R14_BUILD)/source.inputs: $(R13_SOURCE)/source.done FORCE
+	$(call stamp,$(R13_BUILD)/source.inputs $(R14_PATCHES),)
+
+$(R14_SOURCE)/source.done: $(R14_BUILD)/source.inputs
+	rm -rf $(R14_SOURCE)
+	mkdir -p $(R14_SOURCE)
+	cp -r $(R13_SOURCE)/rtl $(R13_SOURCE)/tb $(R13_SOURCE)/model $(R13_SOURCE)/tests $(R14_SOURCE)/
+	rm -rf $(R14_SOURCE)/model/__pycache__ $(R14_SOURCE)/model/.pytest_cache
+	for patch in $(R14_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(R14_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# release 1.4's layout from its sources to GDS and views
+layout-1.4: source-1.4
+	$(MAKE) --no-print-directory gds views RELEASE=1.4
+
+# kufstein_gbx16, the sixteen-lane derivative, is release 1.4's function at
 # RX_LANES = 16 under a top of its own name. Its patches apply to a copy of
-# the release 1.3 sources, and its layout is made with RELEASE=2.0.
+# the release 1.4 sources, and its layout is made with RELEASE=2.0.
 D16_DIR := derivative/kufstein_gbx16
 D16_BUILD := $(CURDIR)/$(SOURCE_2_0:%/source=%)
 D16_SOURCE := $(CURDIR)/$(SOURCE_2_0)
@@ -751,13 +793,13 @@ D16_PATCHES := $(sort $(wildcard $(D16_DIR)/*.patch))
 
 source-gbx16: $(D16_SOURCE)/source.done
 
-$(D16_BUILD)/source.inputs: $(R13_SOURCE)/source.done FORCE
-	$(call stamp,$(R13_BUILD)/source.inputs $(D16_PATCHES),)
+$(D16_BUILD)/source.inputs: $(R14_SOURCE)/source.done FORCE
+	$(call stamp,$(R14_BUILD)/source.inputs $(D16_PATCHES),)
 
 $(D16_SOURCE)/source.done: $(D16_BUILD)/source.inputs
 	rm -rf $(D16_SOURCE)
 	mkdir -p $(D16_SOURCE)
-	cp -r $(R13_SOURCE)/rtl $(R13_SOURCE)/tb $(R13_SOURCE)/model $(R13_SOURCE)/tests $(D16_SOURCE)/
+	cp -r $(R14_SOURCE)/rtl $(R14_SOURCE)/tb $(R14_SOURCE)/model $(R14_SOURCE)/tests $(D16_SOURCE)/
 	rm -rf $(D16_SOURCE)/model/__pycache__ $(D16_SOURCE)/model/.pytest_cache
 	for patch in $(D16_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(D16_SOURCE) < $$patch || exit 1; done
 	touch $@
@@ -805,6 +847,7 @@ $(R13_BUILD)/synth.inputs: $(R13_SOURCE)/source.done FORCE
 
 $(R13_NETLIST): RTL := $(R13_RTL)
 $(R13_NETLIST) $(R13_BUILD)/synth.inputs: SYNTHESIS_FRACTIONAL := 1
+$(R13_NETLIST) $(R13_BUILD)/synth.inputs: SYNTHESIS_SDC := $(RELEASED_SDC)
 $(R13_NETLIST): $(R13_BUILD)/synth.inputs
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(@D))
@@ -1067,7 +1110,7 @@ drc-windows: scripts/drc_windows.py
 # Both checks run, and either fails the target. The floorplan check follows
 # no include, so it is given every settings file in the order that make
 # reads them. Releases 1.0 to 1.2 are held to flow/config.mk alone.
-FLOORPLAN_CHECK_CONFIGS := $(strip flow/config.mk $(if $(filter 2.0,$(RELEASE)),flow/config_1_2.mk $(FLOW_CONFIG)))
+FLOORPLAN_CHECK_CONFIGS := $(strip flow/config.mk $(if $(filter 1.4 2.0,$(RELEASE)),flow/config_1_2.mk $(FLOW_CONFIG)))
 # kufstein_gbx16's outline goal stands in its sign-off configuration
 FLOORPLAN_CHECK_LIMITS := $(strip --limits signoff/$(DESIGN).limits.toml $(if $(filter 2.0,$(RELEASE)),--goals $(SIGNOFF_CONFIG)))
 PIN_ORDER_TABLE := doc/pin_order$(if $(filter 2.0,$(RELEASE)),_gbx16).rst
@@ -1359,6 +1402,93 @@ views-check-gbx16:
 
 .PHONY: check-gbx16 scan-sim-gbx16 targets-gbx16 xcheck-gbx16 scan-enable-check-gbx16 scan-enable-check-bad-gbx16 \
 	equiv-gbx16 hold-classes-gbx16 views-gbx16 views-check-gbx16
+
+# Release 1.4's mends, each shown by a test that fails on the RTL or netlist
+# that carries the fault and passes on the mended one: the limits run of
+# release 1.4's bench on release 1.3's RTL and on its own (framing words from
+# position 2 on, a locked lane's first scrambler state), and the reset split
+# bench and the reset reach on both synthesized netlists (resets used as
+# data). Every part runs, and any that tells the two apart wrongly fails the
+# target.
+MEND_DIR := $(R14_BUILD)/mends
+R14_RTL := $(addprefix $(R14_SOURCE)/,$(RTL_1_0))
+MEND_BENCH_FILES = rtl/models/fakeregfile_128x64.sv \
+	$(addprefix $(R14_SOURCE)/tb/,gbx_tb_pkg.sv gbx_tb_transmitter.sv gbx_tb_receiver.sv gbx_tb_reg_master.sv kufstein_gbx_tb.sv)
+R14_NETLIST := $(R14_BUILD)/synth/$(BLOCK).v
+
+# $(1): name, $(2): the command, which must fail, $(3): the command, which must pass
+define mend_case
+	echo "== $(1): on release 1.3, which must fail"; \
+	if ( $(2) ); then echo "== $(1) passed on release 1.3"; status=1; fi; \
+	echo "== $(1): on release 1.4, which must pass"; \
+	( $(3) ) || { echo "== $(1) failed on release 1.4"; status=1; }
+endef
+
+mend-cases: source-1.4
+	$(MAKE) --no-print-directory synth-1.3
+	$(MAKE) --no-print-directory synth RELEASE=1.4
+	@rm -rf $(MEND_DIR) && mkdir -p $(MEND_DIR)/limits_1_3 $(MEND_DIR)/limits_1_4
+	@status=0; \
+	$(call mend_case,limits,\
+	  $(call run_bench,$(MEND_DIR)/limits_1_3,$(R13_RTL) $(MEND_BENCH_FILES),+test=limits +period_ns=0.931),\
+	  $(call run_bench,$(MEND_DIR)/limits_1_4,$(R14_RTL) $(MEND_BENCH_FILES),+test=limits +period_ns=0.931)); \
+	grep -q '^BENCH FAIL: [0-9]* checks failed in limits' $(MEND_DIR)/limits_1_3/sim.log \
+	  || { echo "== limits did not run to its end on release 1.3"; status=1; }; \
+	$(call mend_case,reset split,\
+	  $(call run_reset_split,$(MEND_DIR)/split_1_3,$(R13_NETLIST),1),\
+	  $(call run_reset_split,$(MEND_DIR)/split_1_4,$(R14_NETLIST),1)); \
+	grep -q '^RESET SPLIT FAIL' $(MEND_DIR)/split_1_3/sim.log \
+	  || { echo "== the reset split bench did not run to its end on release 1.3"; status=1; }; \
+	$(call mend_case,reset reach,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(R13_NETLIST) sta -no_init -exit tests/reset_reach.tcl > $(MEND_DIR)/reach_1_3.log 2>&1; \
+	    tail -3 $(MEND_DIR)/reach_1_3.log; grep -qx 'RESET REACH PASS' $(MEND_DIR)/reach_1_3.log,\
+	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(R14_NETLIST) sta -no_init -exit tests/reset_reach.tcl > $(MEND_DIR)/reach_1_4.log 2>&1; \
+	    tail -3 $(MEND_DIR)/reach_1_4.log; grep -qx 'RESET REACH PASS' $(MEND_DIR)/reach_1_4.log); \
+	exit $$status
+
+# release 1.4: own checks
+# Each runs the generic check with RELEASE=1.4 on release 1.4's own layout.
+R14_SIGNOFF := build/signoff/$(BLOCK)_1_4
+R14_OWN_CHECKS := check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 \
+	equiv-1.4 views-check-1.4
+
+check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 views-1.4 \
+views-check-1.4 early-1.4 crossings-1.4: source-1.4
+	$(MAKE) --no-print-directory $(@:%-1.4=%) RELEASE=1.4
+
+hold-classes-1.4:
+	python3 scripts/hold_classes.py $(R14_SIGNOFF)/timing --below 8 --output $(R14_BUILD)/hold_classes.rst
+
+# release 1.4 from a clean checkout: its layout and views beside release
+# 1.2's layout, on whose DEF its frozen ports, pins and outline are checked,
+# then its own checks and its whole sign-off run alone, and hold by class of
+# end
+R14_SIGNOFF_LOGS := build/signoff/logs_1_4
+
+signoff-1.4: SIGNOFF_LOGS := $(R14_SIGNOFF_LOGS)
+signoff-1.4: packages
+	$(MAKE) --no-print-directory source-1.4
+	@rm -rf $(R14_SIGNOFF_LOGS) && mkdir -p $(R14_SIGNOFF_LOGS)
+	@echo "== layouts of releases 1.2 and 1.4, logs in $(R14_SIGNOFF_LOGS)"; \
+	( $(MAKE) --no-print-directory layouts-1.2 > $(R14_SIGNOFF_LOGS)/layouts_1_2.log 2>&1 ) & first=$$!; \
+	( $(MAKE) --no-print-directory layout-1.4 > $(R14_SIGNOFF_LOGS)/layout_1_4.log 2>&1 ) & second=$$!; \
+	status=0; \
+	wait $$first || { tail -20 $(R14_SIGNOFF_LOGS)/layouts_1_2.log; status=1; }; \
+	wait $$second || { tail -20 $(R14_SIGNOFF_LOGS)/layout_1_4.log; status=1; }; \
+	exit $$status
+	@status=0; \
+	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
+	cmp $(BUILD_1_2)/views/$(BLOCK).lef $(R14_BUILD)/views/$(BLOCK).lef && echo "release 1.4's abstract LEF equals release 1.2's" \
+	  || { echo "== release 1.4's abstract LEF differs from release 1.2's"; status=1; }; \
+	echo "== own checks, log in $(R14_SIGNOFF_LOGS)"; \
+	( $(call own_checks,checks_1_4,,$(R14_OWN_CHECKS)) ) || status=1; \
+	echo "== sign-off run ($(SIGNOFF_FLAGS))"; \
+	signoff run signoff/$(BLOCK)_1_4.toml $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF) || status=1; \
+	echo "== hold-classes-1.4"; $(MAKE) --no-print-directory hold-classes-1.4 || { echo "== hold-classes-1.4 FAILED"; status=1; }; \
+	exit $$status
+
+.PHONY: mend-cases source-1.4 layout-1.4 signoff-1.4 hold-classes-1.4 check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 \
+	scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 views-1.4 views-check-1.4 early-1.4 crossings-1.4
 
 clean:
 	rm -rf $(BUILD)

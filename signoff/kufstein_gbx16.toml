@@ -20,11 +20,11 @@ gds = "$gds"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/kufstein_gbx.sdc", "constraints/kufstein_gbx_scan.sdc"]
+sdc = ["constraints/kufstein_gbx_1_4.sdc", "constraints/kufstein_gbx_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kufstein_gbx.sdc", "constraints/kufstein_gbx_scan.sdc"]
+sdc = ["constraints/kufstein_gbx_1_4.sdc", "constraints/kufstein_gbx_scan.sdc"]
 
 # deskew buffer macro, simulated with the project's own model
 [[macro]]
@@ -52,15 +52,31 @@ reason = "write data bits that no register holds, which the register map ignores
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stages", "u_regs.u_core_rst_sync.stages"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain that it enters"
+reason = "clears only the first two stages of the core_clk synchronizer and of the register side's view of the core reset; two plain flops of the same clock take each one's output, and all other logic resets from the second of them"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stages"]
+modes = ["func"]
+reason = "clears only the first two stages of the reg_clk synchronizer; two plain flops take its output, and the register side resets from the second of them"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "reg_rst_n"]
+to = ["u_core_rst_sync.stages", "u_regs.u_core_rst_sync.stages", "u_reg_rst_sync.stages"]
 modes = ["shift"]
-reason = "scan_mode holds every reset synchronizer's output inactive, so neither reset reaches a scan flop while shifting"
+reason = "the resets clear only the synchronizers' first two stages, which are not scan flops, and scan_mode holds every synchronizer's output inactive while shifting"
+
+# the register side's view of the core reset, back into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_rst_sync.output_stages"]
+modes = ["func"]
+reason = "the register side's view of the core reset, into the core's two-flop synchronizer; the core stays in reset until it has seen the view fall and rise"
 
 # handshakes between reg_clk and core_clk
 [[crossing]]

@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/config_gbx16.mk",
     "sdc": [
-      "constraints/kufstein_gbx.sdc"
+      "constraints/kufstein_gbx_1_4.sdc"
     ]
   },
   "goal": {
