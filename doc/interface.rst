@@ -176,11 +176,12 @@ is acknowledged.
 ``reg_req`` is 0. A write takes effect at the edge that raises ``reg_ack``.
 ``reg_rdata`` is zero outside a read acknowledge.
 
-The port's reset synchronizer holds it in reset from the assertion of
-``reg_rst_n`` until two ``reg_clk`` edges after its release. From the first
-``reg_clk`` edge of that time, ``reg_ack`` and ``reg_rdata`` are 0 and no
-request is taken. A request held across the reset is served as a new one
-after it.
+The port is held in reset from the third ``reg_clk`` edge after
+``reg_rst_n`` falls until the fifth edge after it rises. From the third edge
+after the fall, ``reg_ack`` and ``reg_rdata`` are 0 and no request is taken,
+and from the fourth the shadow holds its defaults. A request taken at the
+first or second edge after the fall is served as usual, and a request held
+across the reset is served as a new one after it.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ after it.
    * - ``LINK_CFG`` or ``FRAME_CFG`` write during a pending capture
      - after the capture, within 16
    * - core register read
-     - within 16; within 2 while the core is in reset
+     - within 16; within 2 while the register side sees the core in reset
    * - write to a core address, or any unmapped address
      - 1 to 2; the write is ignored
 
@@ -244,7 +245,7 @@ Register-domain registers
      - 0 ``SETTINGS_VALID`` (the shadow is valid), 1 ``CAPTURE_PENDING``
        (a capture has been requested, by a ``RESTART`` write or by the core
        after its reset, and not yet taken; 0 while the core is in reset), 2
-       ``CORE_IN_RESET``
+       ``CORE_IN_RESET`` (the core in reset as the register side sees it)
      - 1
 
 Core registers
@@ -256,7 +257,11 @@ the end of a core reset and the capture that follows it returns the defaults
 of ``LINK_CFG`` and ``FRAME_CFG`` in the applied fields and 0 in every other
 bit. A read returns ``0x8000_0000`` when the register side sees the core in
 reset at any time before the core's answer arrives, for any address from
-``0x100`` to ``0x1FF``. ``ALIGNED`` and
+``0x100`` to ``0x1FF``. The register side sees the core in reset from the
+third ``reg_clk`` edge after ``core_rst_n`` falls until the fourth edge after
+it rises. The core itself leaves reset only once the register side has seen
+the reset end, at the fourth ``core_clk`` edge after that, so ``reg_clk``
+must run for the core to leave reset. ``ALIGNED`` and
 ``LANE_ALIGNED`` keep their values after an alignment error until the next
 restart. With invalid settings, the applied fields show the values as
 captured, even where they lie out of range, and ``ALIGNED`` carries no
@@ -341,7 +346,8 @@ Where requests meet
        mix, because the settings bus is stable while its request is high
    * - core register read while the core is in reset, or a core reset during
        the read
-     - ``0x8000_0000`` is returned within the bound above
+     - ``0x8000_0000`` is returned within the bound above, unless the core's
+       answer arrived before the register side saw the reset
    * - register-port reset during traffic
      - traffic and applied settings are unchanged; the shadow reads its
        defaults afterwards

@@ -85,8 +85,8 @@ order with the data words.
 
 A sync word is recognized by all 64 payload bits, whatever its framing bits,
 at position 0 and while the lane searches. From position 2 on, a word with
-the sync pattern is descrambled like any other word. Skip and diagnostic
-words are recognized by bits 63:58 after descrambling.
+the sync pattern is descrambled like any other word, and control words of all
+four framing types are recognized by bits 63:58 after descrambling.
 
 Metaframe
 ~~~~~~~~~
@@ -186,7 +186,8 @@ period. A word other than a sync word at the expected position sends a lane
 that is not yet locked back to searching. A locked lane loses lock after
 four such words in a row, or after three scrambler-state words in a row whose
 state differs from the descrambler's. A word at position 1 that is not a
-scrambler-state word counts as such a mismatch.
+scrambler-state word counts as such a mismatch. The scrambler-state word
+from which a locked lane loads its first state is not a mismatch.
 
 The descrambler loads the state of a scrambler-state word at position 1
 while the lane is not locked or has not yet loaded a state, and advances
@@ -194,8 +195,9 @@ from it. A locked lane that has a state keeps it and counts a mismatch
 instead, so that one corrupted scrambler-state word damages no other word. A
 lane delivers payload only while locked and after it has loaded a state.
 While the lane is framed, the words at positions 0 and 1 are always removed.
-A diagnostic word is removed wherever it stands from position 2 on, and its
-CRC32 is checked only at position L-1.
+From position 2 on, a control word of any of the four framing types is
+removed wherever it stands, and a diagnostic word's CRC32 is checked only at
+position L-1.
 
 CRC32 and header errors
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,9 +389,15 @@ error.
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and
-released through a reset synchronizer in their own clock domain. Logic below
-the synchronizers uses synchronous resets.
+``core_rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously.
+Each reset synchronizer clears its first two stages asynchronously, releases
+them on its own clock and passes their output through two plain flops of that
+clock. The logic behind it uses synchronous resets, so it takes each edge of a
+reset at one clock edge. The register side clears its acknowledge, read data
+and requests to the core one edge before its shadow and other state, and
+releases both at the same edge. The core stays in reset until the register
+side has seen its reset begin and end, so that it never takes a request that
+the register side raised before it saw the reset.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +444,9 @@ The core acts only on a request that it has seen rise. After a core reset
 the core ignores each request until it has seen it low, and the register side
 drops its requests while it sees the core in reset. A write of a settings
 register waits while a capture is pending. Each crossing bit passes a
-two-flop synchronizer.
+two-flop synchronizer. The register side's view of the core reset also
+returns to the core through one, and holds the core in reset as Resets
+states.
 
 Clocks and modes
 ----------------
