@@ -1403,12 +1403,14 @@ views-check-gbx16:
 .PHONY: check-gbx16 scan-sim-gbx16 targets-gbx16 xcheck-gbx16 scan-enable-check-gbx16 scan-enable-check-bad-gbx16 \
 	equiv-gbx16 hold-classes-gbx16 views-gbx16 views-check-gbx16
 
-# Release 1.4's mends, each shown by a test that fails on the RTL or netlist
-# that carries the fault and passes on the mended one: the limits run of
-# release 1.4's bench on release 1.3's RTL and on its own (framing words from
-# position 2 on, a locked lane's first scrambler state), and the reset split
-# bench and the reset reach on both synthesized netlists (resets used as
-# data). Every part runs, and any that tells the two apart wrongly fails the
+# The mends of release 1.4 and kufstein_gbx16, each shown by a test that
+# fails on the RTL or netlist that carries the fault and passes on the mended
+# one: the limits run of release 1.4's bench on release 1.3's RTL and on its
+# own (framing words from position 2 on, a locked lane's first scrambler
+# state), the reset split bench and the reset reach on both synthesized
+# netlists (resets used as data), and the rate_6g25 run of kufstein_gbx16's
+# bench with ten credits and with its own twelve (row latency at sixteen
+# lanes). Every part runs, and any that tells the two apart wrongly fails the
 # target.
 MEND_DIR := $(R14_BUILD)/mends
 R14_RTL := $(addprefix $(R14_SOURCE)/,$(RTL_1_0))
@@ -1416,34 +1418,45 @@ MEND_BENCH_FILES = rtl/models/fakeregfile_128x64.sv \
 	$(addprefix $(R14_SOURCE)/tb/,gbx_tb_pkg.sv gbx_tb_transmitter.sv gbx_tb_receiver.sv gbx_tb_reg_master.sv kufstein_gbx_tb.sv)
 R14_NETLIST := $(R14_BUILD)/synth/$(BLOCK).v
 
-# $(1): name, $(2): the command, which must fail, $(3): the command, which must pass
+D16_RTL := $(addprefix $(D16_SOURCE)/,$(RTL_2_0))
+D16_RTL_TEN_CREDITS := $(foreach file,$(D16_RTL),$(if $(filter %/gbx_tx_lane.sv %/gbx_unstripe.sv,$(file)),$(R14_SOURCE)/rtl/$(notdir $(file)),$(file)))
+MEND_GBX16_BENCH_FILES = rtl/models/fakeregfile_128x64.sv \
+	$(addprefix $(D16_SOURCE)/tb/,gbx_tb_pkg.sv gbx_tb_transmitter.sv gbx_tb_receiver.sv gbx_tb_reg_master.sv kufstein_gbx_tb.sv)
+
+# $(1): name, $(2): the design that carries the fault, $(3): the command on
+# it, which must fail, $(4): the command on the mended design, which must pass
 define mend_case
-	echo "== $(1): on release 1.3, which must fail"; \
-	if ( $(2) ); then echo "== $(1) passed on release 1.3"; status=1; fi; \
-	echo "== $(1): on release 1.4, which must pass"; \
-	( $(3) ) || { echo "== $(1) failed on release 1.4"; status=1; }
+	echo "== $(1): on $(2), which must fail"; \
+	if ( $(3) ); then echo "== $(1) passed on $(2)"; status=1; fi; \
+	echo "== $(1): mended, which must pass"; \
+	( $(4) ) || { echo "== $(1) failed mended"; status=1; }
 endef
 
-mend-cases: source-1.4
+mend-cases: source-1.4 source-gbx16
 	$(MAKE) --no-print-directory synth-1.3
 	$(MAKE) --no-print-directory synth RELEASE=1.4
-	@rm -rf $(MEND_DIR) && mkdir -p $(MEND_DIR)/limits_1_3 $(MEND_DIR)/limits_1_4
+	@rm -rf $(MEND_DIR) && mkdir -p $(MEND_DIR)/limits_1_3 $(MEND_DIR)/limits_1_4 $(MEND_DIR)/credits_10 $(MEND_DIR)/credits_12
 	@status=0; \
-	$(call mend_case,limits,\
+	$(call mend_case,limits,release 1.3,\
 	  $(call run_bench,$(MEND_DIR)/limits_1_3,$(R13_RTL) $(MEND_BENCH_FILES),+test=limits +period_ns=0.931),\
 	  $(call run_bench,$(MEND_DIR)/limits_1_4,$(R14_RTL) $(MEND_BENCH_FILES),+test=limits +period_ns=0.931)); \
 	grep -q '^BENCH FAIL: [0-9]* checks failed in limits' $(MEND_DIR)/limits_1_3/sim.log \
 	  || { echo "== limits did not run to its end on release 1.3"; status=1; }; \
-	$(call mend_case,reset split,\
+	$(call mend_case,reset split,release 1.3,\
 	  $(call run_reset_split,$(MEND_DIR)/split_1_3,$(R13_NETLIST),1),\
 	  $(call run_reset_split,$(MEND_DIR)/split_1_4,$(R14_NETLIST),1)); \
 	grep -q '^RESET SPLIT FAIL' $(MEND_DIR)/split_1_3/sim.log \
 	  || { echo "== the reset split bench did not run to its end on release 1.3"; status=1; }; \
-	$(call mend_case,reset reach,\
+	$(call mend_case,reset reach,release 1.3,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(R13_NETLIST) sta -no_init -exit tests/reset_reach.tcl > $(MEND_DIR)/reach_1_3.log 2>&1; \
 	    tail -3 $(MEND_DIR)/reach_1_3.log; grep -qx 'RESET REACH PASS' $(MEND_DIR)/reach_1_3.log,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(R14_NETLIST) sta -no_init -exit tests/reset_reach.tcl > $(MEND_DIR)/reach_1_4.log 2>&1; \
 	    tail -3 $(MEND_DIR)/reach_1_4.log; grep -qx 'RESET REACH PASS' $(MEND_DIR)/reach_1_4.log); \
+	$(call mend_case,row latency at sixteen lanes,kufstein_gbx16 with ten credits,\
+	  $(call run_bench,$(MEND_DIR)/credits_10,$(D16_RTL_TEN_CREDITS) $(MEND_GBX16_BENCH_FILES),+test=rate_6g25 +period_ns=0.931),\
+	  $(call run_bench,$(MEND_DIR)/credits_12,$(D16_RTL) $(MEND_GBX16_BENCH_FILES),+test=rate_6g25 +period_ns=0.931)); \
+	grep -q 'row_latency_bound\|ROW_LATENCY_MAX reads' $(MEND_DIR)/credits_10/sim.log \
+	  || { echo "== rate_6g25 with ten credits did not fail at the row latency"; status=1; }; \
 	exit $$status
 
 # release 1.4: own checks

@@ -8,11 +8,12 @@ export SDC_FILE = $(BUILD_DIR)/kufstein_gbx16.sdc
 export CONSTRAINTS = $(SDC_FILE)
 
 # floorplan
-# Outline by release 1.0's rule on this design's trial netlist (70,981 cells,
-# 16,788 scan flops): every flop at its scan twin's area and the eight SRAMs
-# at 54% of the core, with the die at 1.6:1 (scripts/outline.py).
-export DIE_AREA = 0 0 205.362 128.520
-export CORE_AREA = 2.160 2.160 203.202 126.360
+# Outline by release 1.0's rule on this design's netlist of its second RTL
+# freeze (74,202 cells, 17,879 scan flops): every flop at its scan twin's
+# area and the eight SRAMs at 54% of the core, with the die at 1.6:1
+# (scripts/outline.py).
+export DIE_AREA = 0 0 209.682 131.220
+export CORE_AREA = 2.160 2.160 207.522 129.060
 
 # repair
 # Hold must read at least 8 ps at FF in sign-off, so repair works to 10 ps

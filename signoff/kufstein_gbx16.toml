@@ -109,8 +109,8 @@ reason = "status read data, held while the acknowledge is high and taken on the 
 figure = "hold_slack_ns"
 min = 0.008
 
-# the outline fixed at the RTL freeze (runs/rtl_freeze_gbx16.rst), 205.362 x
-# 128.520 um
+# the outline fixed at the second RTL freeze (runs/rtl_freeze_gbx16.rst),
+# 209.682 x 131.220 um
 [[goal]]
 figure = "die_area_um2"
-max = 26394
+max = 27515
