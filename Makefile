@@ -1220,9 +1220,10 @@ xcheck-placed: $(PLACED_NETLIST)
 # continuous integration
 # Every step runs, in order, and any failed step fails the target. A sign-off
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
-# run with the bench since the RTL freeze. The layout steps place release 1.2.
+# run with the bench since the RTL freeze. The layout steps place release 1.4.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case place check scan-enable-check scan-enable-check-bad equiv early crossings xcheck \
+CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case model-tests-1.4 bench-1.4 mend-cases \
+	place-1.4 check-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 early-1.4 crossings-1.4 xcheck-1.4 \
 	model-tests-gbx16 bench-gbx16 early-gbx16
 
 model-tests:
@@ -1235,6 +1236,13 @@ bench:
 eco-bench: eco-source
 	python3 -m pytest -q $(ECO_SOURCE)/model/test_lock_lost.py
 	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml --only design,bench --out build/ci/eco_bench
+
+# release 1.4: model tests, bench, coverage and mutants on its patched sources
+model-tests-1.4: source-1.4
+	python3 -m pytest -q $(R14_SOURCE)/model
+
+bench-1.4: source-1.4
+	signoff run signoff/$(BLOCK)_1_4.toml --only $(CI_BENCH_CHECKS) --out build/ci/bench_1_4
 
 # kufstein_gbx16: model tests, bench, coverage and mutants on its patched
 # sources, and the early sign-off checks on its placed design
@@ -1465,8 +1473,8 @@ R14_SIGNOFF := build/signoff/$(BLOCK)_1_4
 R14_OWN_CHECKS := check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 \
 	equiv-1.4 views-check-1.4
 
-check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 views-1.4 \
-views-check-1.4 early-1.4 crossings-1.4: source-1.4
+place-1.4 check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 \
+views-1.4 views-check-1.4 early-1.4 crossings-1.4: source-1.4
 	$(MAKE) --no-print-directory $(@:%-1.4=%) RELEASE=1.4
 
 hold-classes-1.4:
@@ -1500,7 +1508,7 @@ signoff-1.4: packages
 	echo "== hold-classes-1.4"; $(MAKE) --no-print-directory hold-classes-1.4 || { echo "== hold-classes-1.4 FAILED"; status=1; }; \
 	exit $$status
 
-.PHONY: mend-cases source-1.4 layout-1.4 signoff-1.4 hold-classes-1.4 check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 \
+.PHONY: mend-cases model-tests-1.4 bench-1.4 place-1.4 source-1.4 layout-1.4 signoff-1.4 hold-classes-1.4 check-1.4 scan-sim-1.4 targets-1.4 xcheck-1.4 \
 	scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 views-1.4 views-check-1.4 early-1.4 crossings-1.4
 
 clean:
