@@ -1211,25 +1211,77 @@ only to release 1.3's own copy (``eco/release_1_3/design.json``), so the
 ``limits`` run is not part of the benches of releases 1.0 to 1.2, whose
 sign-off runs therefore pass on the RTL that carries the fault.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults that releases 1.0 to 1.3 carry and leaves
+every other function of release 1.3 as it is.
+
+* Framing types from position 2 on. The receive lane decoded only the skip
+  and diagnostic types from the descrambled word, so a control word whose
+  descrambled bits 63:58 hold the sync or scrambler-state type at position 2
+  or later left the block as a payload control word, and the output stream
+  held a row that the far end never sent as payload. Release 1.4 removes
+  words of all four framing types (see Lock).
+* A locked lane's first scrambler state. The scrambler-state word that gives
+  a locked lane its first state counted as a mismatch. A lane that locked
+  without a state, because its position-1 words were damaged while it
+  framed, then lost lock at the second damaged word after the good one, and
+  ``ALIGN_ERROR`` followed once the aligner had armed. Release 1.4 compares
+  the state only where the lane already has one.
+* Resets used as data. The logic behind each reset synchronizer took its
+  asynchronously cleared output as a synchronous reset, and the register
+  side used its view of the core reset in the logic of about sixty flops. A
+  reset edge inside the setup window of a clock edge could leave these flops
+  holding different values of it: a core-register read acknowledged with
+  ``0x0000_0000``, ``reg_rdata`` not zero outside an acknowledge, a settings
+  write acknowledged but partly applied, or settings taken by the core partly
+  at their defaults. Release 1.4 adds the plain stages, the ordered clear of
+  the register side and the core's hold that Resets describes, so the reset
+  latencies of the interface change. Its constraints
+  (``constraints/kufstein_gbx_1_4.sdc``) bound the reset ports only at the
+  synchronizers' clear pins, and the crossing entries of its sign-off
+  configuration name only those stages.
+
+The release 1.4 sources are release 1.3's with the patches in
+``patches/release_1_4/``, which ``make source-1.4`` applies to a copy in
+``build/kufstein_gbx_1_4/source``. Release 1.4 is a new layout in the outline,
+pins and pin order of releases 1.0 to 1.3, made with ``RELEASE=1.4``
+(``flow/config_1_4.mk``) by release 1.2's methods, with hold repaired to
+10 ps at FF before and after routing so that sign-off reads at least 8 ps.
+Its sign-off configuration, ``signoff/kufstein_gbx_1_4.toml``, keeps release
+1.3's goals on area, power and hold, and its frozen table compares ports,
+pins, pin order and outline with release 1.2's DEF, which release 1.3 kept.
+The functional and hold ECO scripts of releases 1.1 and 1.3 have no part in
+it.
+
+The testbench's ``limits`` run adds the framing words and the first states
+above, and ``tests/reset_split_tb.sv`` places reset edges inside a
+``reg_clk`` setup window on the synthesized netlist, with a flop model that
+takes a random value where its input changed within the window.
+``tests/reset_reach.tcl`` lists the registers that each reset port reaches
+through logic or clear pins. ``make mend-cases`` runs each of these on
+release 1.3, where it must fail, and on release 1.4, where it must pass.
+
 kufstein_gbx16
 --------------
 
 ``kufstein_gbx16`` is the sixteen-lane derivative of the block. It has the
-function of release 1.3 (``LANE_LOCK_LOST`` and the 7-bit test of a written
-row) with ``RX_LANES`` = 16, under a top module of its own name, and its GDS
+function of release 1.4 with ``RX_LANES`` = 16 and twelve credits for each
+transmit lane, under a top module of its own name, and its GDS
 cell, abstract, netlist and views carry that name too, so that one chip
 library can hold it beside ``kufstein_gbx``. It has an outline and a layout
 of its own. Every other unit, port, clock, mode, budget and register is as
-in release 1.3, and this section gives only what differs. The derivative is
+in release 1.4, and this section gives only what differs. The derivative is
 in work and not released. It will be release 2.0.
 
-Its sources are release 1.3's with the patches in
+Its sources are release 1.4's with the patches in
 ``derivative/kufstein_gbx16/``, which ``make source-gbx16`` applies to a copy
 in ``build/kufstein_gbx16/source``. Its layout is made with ``RELEASE=2.0``
 (``flow/config_gbx16.mk``), and its sign-off configuration is
 ``signoff/kufstein_gbx16.toml`` with its own limits file. The figures below
-come from its trial netlist and its settings. The timing, power and IR drop
-of its first layout are in the README and in run g02.
+come from the netlist of its second RTL freeze and its settings. The timing,
+power and IR drop of its layout are in the README and in run g04.
 
 Deskew buffers at sixteen lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1287,22 +1339,54 @@ follow the same rule.
 Row latency at sixteen lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The eight-cycle bound, the ten credits of each transmit lane and the
-assertion on every row are those of release 1.3. At full load the read
-pointer carries 2.69 payload words a cycle, 90% of its three, and the cycle
-model has it reading in about 97% of cycles, so few rows complete while the
-pointer is idle. The reference model's latency tests run at sixteen lanes at
-12.5 Gb/s into eight and meet the bound with transmit requests within one
-word of one another.
+The eight-cycle bound and the assertion on every row are those of release
+1.4. At N = 16 a row that lane 0 completes is read in six cycles, three words
+at a time, so its last word enters its queue eight cycles after the
+completing edge without any wait, and the bound leaves no cycle for a credit
+wait. Each transmit lane therefore has twelve credits, one for each word of a
+three-word queue and a nine-word payload buffer (``CREDITS`` in
+``gbx_unstripe.sv``, ``BUFFER_DEPTH`` in ``gbx_tx_lane.sv``), against ten in
+the twelve-lane block, where a row takes four read cycles and leaves two
+spare.
 
-The 3% of spare output leaves little room for transmit requests that lag
-further than the interface allows. In the cycle model one transmit lane six
-words behind the others gives rows of up to 14 cycles at sixteen lanes,
-where twelve lanes at 12.5 Gb/s into eight stay at 4 cycles.
+The credits are sized at 6.25 Gb/s into four transmit lanes, where each
+transmit lane takes four words of every row at 97% load. A framing run
+leaves a transmit lane without a payload pop for five slot periods
+(14 cycles), in which about five words arrive. The row that completes as the
+run ends must find a credit for each of its four words by its fifth read
+cycle, and at most one credit returns in those cycles, which adds three
+words. A word holds its credit for at least seven cycles after its read
+(three to the queue, one to the payload buffer, one to the slot choice and
+two back to the pointer), so two words of the row before the run still hold
+theirs. A lane whose requests come three cycles after the word clock holds
+one word more. These add to eleven words, and the twelfth covers a slot that
+a leading lane chooses as skip while a lagging lane still holds the row.
+With ten credits these settings reached rows of 10 cycles in the testbench.
+In the cycle model, with lane 0 writing every row last, the far end 200 ppm
+fast and transmit requests zero to three cycles after the word clock in
+adversarial patterns, every valid setting from 13 to 16 lanes meets the
+bound with twelve credits, and at most eleven credits of one lane were in
+use, at 16 lanes at 6.25 Gb/s into four. Searches of the RTL gave the same
+figure. The sizing rests on these searches and is not a proof.
+
+The two further words of each payload buffer add 1,080 flops, 135 for each
+transmit lane. The credit counters keep their four bits, so the read
+pointer's credit loop is the same as in release 1.4.
+
+At full load the read pointer carries 2.69 payload words a cycle, 90% of its
+three, and the cycle model has it reading in about 97% of cycles, so few
+rows complete while the pointer is idle. The 3% of spare output leaves little
+room for transmit requests that lag further than the interface allows. In the
+cycle model one transmit lane six words behind the others gives rows of up
+to 10 cycles at sixteen lanes, where twelve lanes at 12.5 Gb/s into eight
+stay at 4 cycles.
 
 The testbench's workload run reports the worst row latency at the end of the
 run (``ROW_LATENCY_MAX``). At sixteen lanes at 12.5 Gb/s into eight it is 5
-cycles, with at most 18 rows in flight.
+cycles, with at most 18 rows in flight. Its ``rate_6g25`` run holds the row
+latency to 8 cycles at 6.25 Gb/s into four with lane 0 last, the far end
+200 ppm fast and transmit requests zero to three cycles after the word
+clock.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
@@ -1311,29 +1395,30 @@ Size and outline
    :header-rows: 1
 
    * - Figure
-     - Trial netlist of ``kufstein_gbx16``
+     - Netlist of the second RTL freeze of ``kufstein_gbx16``
    * - cells
-     - 70,981
+     - 74,202
    * - registers
-     - 16,794, of which 16,788 take a scan twin
+     - 17,885, of which 17,879 take a scan twin
    * - standard cells, each flop at its scan twin's area
-     - 11,235.5 um2
+     - 11,825.2 um2
    * - macros
      - 8 × 280.9 = 2,247.2 um2
    * - core area
-     - (11,235.5 + 2,247.2) / 0.54 = 24,968 um2
+     - (11,825.2 + 2,247.2) / 0.54 = 26,060 um2
    * - core
-     - 201.042 × 124.200 um (460 rows)
+     - 205.362 × 126.900 um (470 rows)
    * - die
-     - 205.362 × 128.520 um, 26,393 um2
+     - 209.682 × 131.220 um, 27,514 um2
 
 The outline follows release 1.0's rule (see Floorplan, Outline) on the
 derivative's own netlist: every flop at the area of its scan twin, the eight
 macros added, 54% starting utilization, a 1.6:1 die with its long edges
 north and south and a 2.16 um margin. ``scripts/outline.py`` gives the
 figures above, which ``flow/config_gbx16.mk`` holds. The outline is derived
-again from the netlist of the RTL freeze and then fixed, and its die area
-then joins the limits as a goal. The cell limit of 100,000 stays.
+from the netlist of each RTL freeze and then fixed, and its die area stands
+as a goal of the sign-off configuration (at most 27,515 um2). The cell limit
+of 100,000 stays.
 
 Floorplan
 ~~~~~~~~~
@@ -1349,7 +1434,7 @@ at (4k + 10) / 32 of the core width. At sixteen lanes this is the place for
 which the pairs were derived. Lane l's pins are centred at about
 (2l + 1) / 32 of the width, so macro m, at about (2m + 9) / 32, stands
 midway between lanes m and m + 8, a quarter of the width from each. The
-floorplan step places the macros in the trial outline as follows.
+floorplan step places the macros as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1359,45 +1444,45 @@ floorplan step places the macros in the trial outline as follows.
      - Orientation
      - Lanes
    * - 0
-     - 52.864, 47.520
+     - 54.208, 49.680
      - MY
      - 0, 8
    * - 1
-     - 68.784, 47.520
+     - 70.128, 49.680
      - R0
      - 1, 9
    * - 2
-     - 77.968, 47.520
+     - 79.840, 49.680
      - MY
      - 2, 10
    * - 3
-     - 93.936, 47.520
+     - 95.808, 49.680
      - R0
      - 3, 11
    * - 4
-     - 103.120, 47.520
+     - 105.520, 49.680
      - MY
      - 4, 12
    * - 5
-     - 119.040, 47.520
+     - 121.488, 49.680
      - R0
      - 5, 13
    * - 6
-     - 128.224, 47.520
+     - 131.200, 49.680
      - MY
      - 6, 14
    * - 7
-     - 144.192, 47.520
+     - 147.168, 49.680
      - R0
      - 7, 15
 
 The south edge carries 1,088 receive pins (16 × 67 word bits and 16 valid
 bits) on M5 in lane order, each lane as ``rx_word[67l]`` to
 ``rx_word[67l+66]`` followed by ``rx_valid[l]``. Spread over
-205.362 - 4 = 201.362 um, they stand 0.185 um apart on average, three or four
+209.682 - 4 = 205.682 um, they stand 0.189 um apart on average, three or four
 M5 tracks (0.144 or 0.192 um), against 0.247 um in ``kufstein_gbx``. A
-receive lane spans 12.6 um of the edge. The north and west edges keep their
-pins and order, at 0.369 um and 1.073 um.
+receive lane spans 12.9 um of the edge. The north and west edges keep their
+pins and order, at 0.377 um and 1.097 um.
 
 Clock tree, hold and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1425,5 +1510,5 @@ standard-cell area. Static IR drop is limited to 2.5% on each rail, with
 Test
 ~~~~
 
-The 16,788 scan flops of the trial netlist make sixteen chains of 1,049 or
-1,050 flops, stitched by location as in release 1.0.
+The 17,879 scan flops make sixteen chains of 1,117 or 1,118 flops, stitched
+by location as in release 1.0.
