@@ -1314,7 +1314,19 @@ doc/images/kufstein_gbx16_routed.png: $(D16_BUILD)/gds.done flow/image.tcl scrip
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
 	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/kufstein_gbx16_routed.png $@
 
-image: doc/images/placed.png doc/images/kufstein_gbx16_routed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png doc/images/release_1_3.png
+# picture of release 1.4's routed design with its clock wires
+ifneq ($(RELEASE),1.4)
+$(R14_BUILD)/gds.done: FORCE
+	$(MAKE) --no-print-directory gds RELEASE=1.4
+endif
+
+doc/images/release_1_4.png: $(R14_BUILD)/gds.done flow/image.tcl scripts/png_palette.py
+	@mkdir -p $(@D) $(ECO_IMAGE_DIR)
+	DEF=$(R14_BUILD)/final.def IMAGE=$(ECO_IMAGE_DIR)/release_1_4.png IMAGE_WIDTH=800 IMAGE_CLOCK=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl
+	python3 scripts/png_palette.py $(ECO_IMAGE_DIR)/release_1_4.png $@
+
+image: doc/images/release_1_4.png doc/images/placed.png doc/images/kufstein_gbx16_routed.png doc/images/routed.png doc/images/eco_lane_lock_lost.png doc/images/release_1_3.png
 
 # census of a routed release: cell area, power and hold buffers by class of
 # cell, and a shift-mode hold repair on a copy without the scan hop hold buffers

@@ -25,17 +25,17 @@ if {$clock_wires} {
 # and the highlight commands need the interactive window. The squares are
 # obstructions of the picture's own copy of the design. In the default
 # framing, one square 3 um from the die's right edge made the picture tool
-# leave out every standard cell; framed on the die, the cells are drawn. The
+# leave out every standard cell, and so did the default framing of
+# kufstein_gbx16's routed picture; framed on the die, the cells are drawn. The
 # cells alone go first into IMAGE_BASE and the squares then into IMAGE, both
 # framed on the die, and scripts/png_palette.py --marks paints the squares of
 # the second over the first in one bright colour, since M9's green is dim on
 # the grey cells.
-set frame {}
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set frame [list -area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+  [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]]
 if {$marked} {
-  set die [[ord::get_db_block] getDieArea]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set frame [list -area [list [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
-    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]]
   set base_options {}
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend base_options -display_option [list Layers/$layer false]
