@@ -64,6 +64,22 @@ kufstein_gbx_1_3,setup_slack_ns,0.021115
 kufstein_gbx_1_3,synth_cells,62371
 kufstein_gbx_1_3,timed_endpoints,62575
 kufstein_gbx_1_3,wire_length_um,449318
+kufstein_gbx_1_4,bench_cycles,20761
+kufstein_gbx_1_4,bench_row_latency_max,3
+kufstein_gbx_1_4,bench_throughput_gbps,138.79
+kufstein_gbx_1_4,cell_area_um2,10807.5
+kufstein_gbx_1_4,core_area_um2,25043.2
+kufstein_gbx_1_4,die_area_um2,26469.5
+kufstein_gbx_1_4,excepted_endpoints,15215
+kufstein_gbx_1_4,exceptions,25
+kufstein_gbx_1_4,hold_slack_ns,0.015648
+kufstein_gbx_1_4,max_delays_ns,10.931
+kufstein_gbx_1_4,period_ns,0.931
+kufstein_gbx_1_4,power_mw,109.384
+kufstein_gbx_1_4,setup_slack_ns,0.004697
+kufstein_gbx_1_4,synth_cells,62970
+kufstein_gbx_1_4,timed_endpoints,62616
+kufstein_gbx_1_4,wire_length_um,438737
 kufstein_gbx_lane_lock_lost,bench_cycles,20761
 kufstein_gbx_lane_lock_lost,bench_row_latency_max,3
 kufstein_gbx_lane_lock_lost,bench_throughput_gbps,138.79
