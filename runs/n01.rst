@@ -180,7 +180,16 @@ Sign-off
 
 Setup is met by 4.7 ps, against 21.1 ps in release 1.3. The hold buffers
 take 2.35% of the cell area against a bound of 3%, since repair works to
-10 ps at FF throughout. The sign-off draw's two control survivors are the
-written survivors 10 and 95 of earlier draws (bench README). This run is not
+10 ps at FF throughout. Of the sign-off draw's survivors, 11 (the lane map's
+``lanes == 9``), 15 (``candidate_wrapped[1]``) and 96 (``wait_age``) are
+mutants 10, 15 and 95 of earlier draws, with their written arguments in the
+bench README. Survivor 92 is new: the reset value of ``status_req_last`` in
+the core's hold stuck at 0. The core now leaves reset only after the
+register side has seen the reset end, and the register side drops its
+status request while it sees the core in reset, so the request is low when
+the core leaves reset, and the register side can raise it again no sooner
+than a ``reg_clk`` edge later, long after the core's three-cycle exit. The
+reset value 1 then changes nothing at the ports, and the bench README gives
+this argument. This run is not
 a release run (``--release``), and no DRC draws beyond sign-off's own were
 made on release 1.4.
