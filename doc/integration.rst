@@ -287,10 +287,14 @@ each active lane starts with a sync word at its first request.
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
-asynchronously and released through a two-flop synchronizer, so its clock
-must run for the release to take effect, two edges after it. The two resets
-may be asserted and released in any order, and each alone is safe.
+``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous. Each
+passes a reset synchronizer on its own clock, and the logic behind it takes
+the reset at the third edge of that clock after the fall, so the clock must
+run for a reset to take effect. The interface gives the edges at which each
+side enters and leaves reset (Register port, Core registers). The core leaves
+reset only after the register side has seen its reset end, so ``reg_clk``
+must run for the core to leave reset. The two resets may be asserted and
+released in any order, and each alone is safe.
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +303,20 @@ may be asserted and released in any order, and each alone is safe.
      - While asserted
      - After release
    * - ``core_rst_n`` alone
-     - the data path idles, ``tx_word`` is zero, receive words and
-       ``tx_req`` are ignored, and the register port keeps working and
-       answers core register reads with ``0x8000_0000``
+     - from the third ``core_clk`` edge after the fall, the data path idles,
+       ``tx_word`` is zero, and receive words and ``tx_req`` are ignored;
+       from the third ``reg_clk`` edge after the fall, the register port,
+       which keeps working, answers core register reads with
+       ``0x8000_0000``
      - the core takes the settings from the register port and restarts
    * - ``reg_rst_n`` alone
-     - ``reg_ack`` and ``reg_rdata`` are 0, no request is taken, and the
-       settings shadow returns to its defaults
-     - the core keeps its applied settings and its traffic
+     - from the third ``reg_clk`` edge after the fall, ``reg_ack`` and
+       ``reg_rdata`` are 0 and no request is taken, and from the fourth the
+       settings shadow holds its defaults; a request taken at the first or
+       second edge after the fall is served, and settings written then are
+       lost at the fourth
+     - the port takes requests again from the fifth ``reg_clk`` edge after
+       the rise; the core keeps its applied settings and its traffic
    * - both
      - both of the above
      - the core restarts with the default settings

@@ -1046,8 +1046,9 @@ settled these points of this specification:
 
 * eight credits miss the row-latency bound after a framing run at the
   slowest lane rate, so the payload buffer holds seven words;
-* the slot choice counts only words already in the payload buffer, since a
-  word written into the queue reaches the buffer one edge later;
+* a row counts for the slot choice from the edge that writes its last word
+  into the queue, because the word reaches the payload buffer one edge
+  later, when a lane that takes the slot reads it;
 * lane skew of half a metaframe or more aligns one metaframe early without
   an error;
 * the k-th sync word of each lane is compared with lane 0's k-th sync word.
