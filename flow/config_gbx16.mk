@@ -16,7 +16,10 @@ export DIE_AREA = 0 0 209.682 131.220
 export CORE_AREA = 2.160 2.160 207.522 129.060
 
 # repair
-# Hold must read at least 8 ps at FF in sign-off, so repair works to 10 ps
-# before routing and after it, on the flow's timer.
+# Hold must read at least 8 ps in sign-off, so repair works to 10 ps before
+# routing on the flow's timer. After routing it works to 15 ps: on scan and
+# data inputs the flow's timer read hold up to 6 ps better than sign-off,
+# whose input budgets are referred to other registers of the clock tree
+# than the flow's (run g04).
 export HOLD_SLACK_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
