@@ -382,7 +382,7 @@ views-check: $(VIEWS)/views.done scripts/views_timing.tcl scripts/views_wrapper.
 
 # generated tables of the documents, from the final routed database: the
 # skew schedule's arrivals at SS and FF, the hold buffers and the PHY pin
-# orders
+# orders (release 1.4 keeps release 1.2's pins and pin order table)
 DOC_TABLES := $(BUILD)/doc_tables
 # the tables of release 1.4 and kufstein_gbx16 stand beside release 1.2's
 DOC_SUFFIX := $(if $(filter 2.0,$(RELEASE)),_gbx16,$(if $(filter 1.4,$(RELEASE)),_1_4))
@@ -408,7 +408,7 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	  --stage "clock tree, shift-mode repair" $(DOC_TABLES)/cells_4_cts.tsv \
 	  --stage "global route, func- and shift-mode repair" $(DOC_TABLES)/cells_5_1_grt.tsv \
 	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers$(DOC_SUFFIX).rst
-	python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) $(if $(DOC_SUFFIX),--design $(DESIGN)) --output doc/pin_order$(DOC_SUFFIX).rst
+	$(if $(filter 1.4,$(RELEASE)),@echo "release 1.4 keeps the pin order table of release 1.2 (doc/pin_order.rst)",python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) $(if $(DOC_SUFFIX),--design $(DESIGN)) --output doc/pin_order$(DOC_SUFFIX).rst)
 
 # whole sign-off from a clean checkout: the layouts and views of releases 1.0
 # and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
