@@ -744,6 +744,69 @@ The receive inputs gained delay cells, and their worst setup slack at SS is
 +210 ps. The worst setup path of the block is now in the read pointer's
 logic, at +21.1 ps at SS.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults that releases 1.0 to 1.3 carry (see
+:doc:`spec`, Release 1.4):
+
+* control words of the sync and scrambler-state types from position 2 on
+  leave the block as payload control words;
+* a lane that locked without a scrambler state loses lock at the second
+  damaged scrambler-state word after the one that gives it a state, and
+  ``ALIGN_ERROR`` follows once the aligner has armed;
+* the register side and the logic behind each reset synchronizer take an
+  asynchronously cleared reset as data, so a reset edge close to a clock edge
+  can split the acknowledge, the read data or the settings.
+
+Releases 1.0 to 1.3 carry all three. kufstein_gbx16 is built on release
+1.4's sources and carries none of them (see kufstein_gbx16 below). The reset
+timing of the Resets section and of :doc:`interface` is that of release 1.4:
+releases 1.0 to 1.3 act on a reset from its fall and leave it two edges of
+the clock after the rise, and their core leaves reset without waiting for
+``reg_clk``.
+
+Release 1.4 is a new layout in the outline, pins and pin order of releases
+1.0 to 1.3, and its abstract LEF is byte for byte release 1.2's, which is
+release 1.0's, so a chip floorplan needs no change. Every other view is new
+and must be taken from release 1.4: ``make layout-1.4`` writes the database,
+DEF, GDS, netlist and SPEF to ``build/kufstein_gbx_1_4/`` (``final.*``) and
+the views, named as those of the Views section, to
+``build/kufstein_gbx_1_4/views/``. The scan chains are stitched anew, 16 of
+939 or 940 flops with 6 lockup latches, so a chip test program must take
+their order from
+``build/kufstein_gbx_1_4/orfs/reports/asap7/kufstein_gbx/base/scan_chains.rpt``.
+The register map is release 1.3's. The clock arrivals of its skew schedule
+are in :doc:`skew_schedule_1_4` and its hold buffers in
+:doc:`hold_buffers_1_4`; its pins stand as :doc:`pin_order` gives them.
+
+Its sign-off run (run n01) read these worst hold slacks at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - From or to a port
+     - Inside the block
+     - Scan hop
+     - SRAM pin
+   * - func
+     - +22.0 ps
+     - +19.7 ps
+     - +24.3 ps
+     - +38.8 ps
+   * - shift
+     - +27.6 ps
+     - +19.7 ps
+     - +15.6 ps
+     - +38.8 ps
+
+The worst setup path of release 1.4 runs from ``tx_req[5]`` into its port
+register, at +4.7 ps at SS: the port register's clock arrives 46 ps before
+the arrival that the port budgets count from, so the input carries hold
+buffers at FF and loses that time at SS. A chip that drives ``tx_req``
+later than the budget of the PHY section allows misses setup there first.
+
 kufstein_gbx16
 --------------
 
@@ -768,16 +831,16 @@ hold slacks, port timing, IR drop, power and chain order) belong to
      - ``kufstein_gbx16``
    * - die
      - 205.956 × 128.520 um
-     - 205.362 × 128.520 um, fixed at the RTL freeze
+     - 209.682 × 131.220 um, fixed at its second RTL freeze
    * - receive lanes
      - 12
      - 16
    * - south pins
      - 816, 0.247 um apart on average
-     - 1,088, 0.185 um apart on average (three or four M5 tracks)
+     - 1,088, 0.189 um apart on average (three or four M5 tracks)
    * - south edge for each receive lane
      - 16.8 um
-     - 12.6 um
+     - 12.9 um
    * - north and west pins
      - 546 and 116
      - the same, in the same order
@@ -785,11 +848,11 @@ hold slacks, port timing, IR drop, power and chain order) belong to
      - ``0x4B47_0C08``
      - ``0x4B47_1008``
    * - scan chains
-     - 16 of 939 flops (release 1.3)
-     - 16 of 1,049 or 1,050 flops
+     - 16 of 939 or 940 flops, 6 lockup latches (release 1.4)
+     - 16 of 1,117 or 1,118 flops, 5 lockup latches
    * - hold at FF on every class of end, both modes
-     - at least 10.1 ps (release 1.3)
-     - at least 10.1 ps in its first layout (run g02), by the flow alone
+     - at least 15.6 ps (release 1.4, run n01)
+     - at least 12.8 ps (run g04)
 
 The south pins stand in lane order from the west end, pin k being
 ``rx_word[67l+b]`` for b < 67 and ``rx_valid[l]`` for b = 67, with
@@ -817,16 +880,17 @@ views will be named after the cell.
      - built
    * - GDS, final DEF, netlist and SDC
      - ``build/kufstein_gbx16/final.*``
-     - built, first pass (run g02)
+     - built, second layout (run g04)
    * - hand-off views
      - ``build/kufstein_gbx16/views/``: ``kufstein_gbx16.gds``,
        ``kufstein_gbx16.lef``, ``kufstein_gbx16.v``, ``kufstein_gbx16.spef``,
        ``kufstein_gbx16_func_SS.lib`` and the other three models,
        ``kufstein_gbx16_func.sdc`` and ``kufstein_gbx16_shift.sdc``
-     - built and read back (``make views-check-gbx16``), first pass
+     - built and read back (``make views-check-gbx16``), second layout
    * - pin order tables
      - :doc:`pin_order_gbx16`
-     - from the final DEF of the first pass
+     - from the final DEF of the second layout
    * - sign-off
      - ``signoff/kufstein_gbx16.toml``
-     - first whole runs g02 and g03; not released
+     - signed off on its second layout (run g04, ``make signoff-gbx16``);
+       not released
