@@ -17,21 +17,21 @@ kufstein_gbx,timed_endpoints,62479
 kufstein_gbx,wire_length_um,466257
 kufstein_gbx16,bench_cycles,21018
 kufstein_gbx16,bench_row_latency_max,5
-kufstein_gbx16,bench_rows_in_flight_max,18
+kufstein_gbx16,bench_rows_in_flight_max,17
 kufstein_gbx16,bench_throughput_gbps,185.06
-kufstein_gbx16,cell_area_um2,12064.4
-kufstein_gbx16,core_area_um2,24969.4
-kufstein_gbx16,die_area_um2,26393.1
-kufstein_gbx16,excepted_endpoints,16964
+kufstein_gbx16,cell_area_um2,12688.8
+kufstein_gbx16,core_area_um2,26060.4
+kufstein_gbx16,die_area_um2,27514.5
+kufstein_gbx16,excepted_endpoints,18057
 kufstein_gbx16,exceptions,25
-kufstein_gbx16,hold_slack_ns,0.010065
+kufstein_gbx16,hold_slack_ns,0.012831
 kufstein_gbx16,max_delays_ns,10.931
 kufstein_gbx16,period_ns,0.931
-kufstein_gbx16,power_mw,114.528
-kufstein_gbx16,setup_slack_ns,0.04868
-kufstein_gbx16,synth_cells,70973
-kufstein_gbx16,timed_endpoints,69655
-kufstein_gbx16,wire_length_um,492619
+kufstein_gbx16,power_mw,116.129
+kufstein_gbx16,setup_slack_ns,0.049448
+kufstein_gbx16,synth_cells,74194
+kufstein_gbx16,timed_endpoints,74014
+kufstein_gbx16,wire_length_um,531430
 kufstein_gbx_1_2,bench_cycles,20761
 kufstein_gbx_1_2,bench_row_latency_max,3
 kufstein_gbx_1_2,bench_throughput_gbps,138.79
