@@ -1384,7 +1384,7 @@ stay at 4 cycles.
 
 The testbench's workload run reports the worst row latency at the end of the
 run (``ROW_LATENCY_MAX``). At sixteen lanes at 12.5 Gb/s into eight it is 5
-cycles, with at most 18 rows in flight. Its ``rate_6g25`` run holds the row
+cycles, with at most 17 rows in flight. Its ``rate_6g25`` run holds the row
 latency to 8 cycles at 6.25 Gb/s into four with lane 0 last, the far end
 200 ppm fast and transmit requests zero to three cycles after the word
 clock.
@@ -1502,8 +1502,10 @@ Hold must read at least 8 ps at FF in both modes on every class of timed end
 (ports, ends inside the block, scan hops and SRAM pins), so that flat chip
 timing, which reads hold inside a block 4 to 6 ps worse, still finds it met.
 The flow reaches this itself, without a separate hold ECO. Repair works to
-10 ps on the flow's timer both before routing and after it, and the
-hold-by-class report (``scripts/hold_classes.py``) fails when any class
+10 ps on the flow's timer before routing and to 15 ps after it, because on
+scan and data inputs the flow's timer reads hold up to 6 ps better than
+sign-off, which refers the input budgets to other registers of the clock
+tree (run g04). The hold-by-class report (``scripts/hold_classes.py``) fails when any class
 reads under 8 ps at FF. Hold buffers must stay at or under 3% of the
 standard-cell area. Static IR drop is limited to 2.5% on each rail, with
 3 mW added to each SRAM, as for ``kufstein_gbx``.
