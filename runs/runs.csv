@@ -65,3 +65,4 @@ s09,2026-12-21,df61d1f,make releases in clean clones of b94e4d1 and df61d1f besi
 g03,2026-12-21,ed98787,make signoff-gbx16 (kufstein_gbx16 from a clean clone beside the lock to GDS and views; own checks; whole sign-off with --record),48.7,0.0,10.1,n/a,0,12064,70973,"SIGNOFF PASS (28 checks, lock passing); DEF as in g02; every own check passed; hold by class at FF >= 10.1 ps; see g03.rst"
 n01,2026-12-22,ddec08b,release 1.4 new layout (make layout-1.4 at ee88111) and make signoff-1.4 in the working build,4.7,0.0,15.6,n/a,0,10807.5,62970,"SIGNOFF PASS (29 checks, lock passing); every own check passed; hold by class at FF >= 15.6 ps; hold buffers 2.35%; the mend cases fail on release 1.3 and pass on 1.4; see n01.rst"
 g04,2026-12-22,cd8f3dc,kufstein_gbx16 on release 1.4's sources with twelve credits: second layout (make layout-gbx16 at b1ce727) and make signoff-gbx16 in the working build,49.4,0.0,12.8,n/a,0,12688.8,74194,"SIGNOFF PASS (28 checks, lock passing); an earlier layout with post-route hold repair to 10 ps failed the hold goal at 5.96 ps; own check of the pin order failed on the first outline's table and passed once it was written again; hold by class at FF >= 12.8 ps; mutants 27/30, 17/20; see g04.rst"
+n02,2026-12-22,adb64d7,make signoff-1.4 SIGNOFF_FLAGS=--release (release 1.2 layout current and release 1.4 built from an empty build; clean clone beside the lock),4.7,0.0,15.6,n/a,0,10807.5,62970,"release run: SIGNOFF PASS (30 checks) with lock and record passing; DEF as in n01; every own check passed; hold by class at FF >= 15.6 ps; release 1.4; see n02.rst"
