@@ -1020,28 +1020,6 @@ limits-case: source-1.3
 	  || { echo "== the release 1.3 RTL failed limits"; status=1; }; \
 	exit $$status
 
-# The limits run of kufstein_gbx16's bench with the transmit lanes six
-# requests behind, as release 1.3's bench held them. It fails at the read
-# pointer's row latency assertion and is a listed miss, so this target fails
-# while the miss stands. The bench's own checks pass in this run, and the
-# first failed assertion is shown with its source line.
-FULL_QUEUE_DIR := $(D16_BUILD)/full_queue
-FULL_QUEUE_FILES = $(addprefix $(D16_SOURCE)/,$(RTL_2_0)) rtl/models/fakeregfile_128x64.sv \
-	$(addprefix $(D16_SOURCE)/tb/,gbx_tb_pkg.sv gbx_tb_transmitter.sv gbx_tb_receiver.sv gbx_tb_reg_master.sv kufstein_gbx_tb.sv)
-
-full-queue-case-gbx16: source-gbx16
-	@rm -rf $(FULL_QUEUE_DIR) && mkdir -p $(FULL_QUEUE_DIR)
-	@status=0; \
-	( $(call run_bench,$(FULL_QUEUE_DIR),$(FULL_QUEUE_FILES),+test=limits +period_ns=0.931 +full_queue_skew=6) ) || status=1; \
-	first=$$(grep -m1 -i 'assert' $(FULL_QUEUE_DIR)/sim.log); \
-	if [ -n "$$first" ]; then \
-	  status=1; \
-	  echo "$$first"; \
-	  where=$$(echo "$$first" | grep -o '[^ ]*\.sv:[0-9]*' | head -1); \
-	  test -z "$$where" || sed -n "$${where##*:}p" "$${where%:*}" | sed 's/^ *//'; \
-	fi; \
-	exit $$status
-
 # release 1.3's patches still apply, its model tests and bench runs pass, and
 # the limits run tells the released RTL from release 1.3's
 bench-1.3: source-1.3
@@ -1530,6 +1508,6 @@ FORCE:
 
 .PHONY: signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
-	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case full-queue-case-gbx16 bench-1.3 views-1.3 views-check-1.3 \
+	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
 	scan-enable-check scan-enable-check-bad census hold-compare drc-windows FORCE

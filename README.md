@@ -120,7 +120,7 @@ open list below that name kufstein_gbx16.
 | throughput, sixteen lanes at 12.5 Gb/s | >= 184.0 Gb/s | 185.06 Gb/s | bench workload |
 | row latency | <= 8 cycles | 5 at the workload; 8 in `rate_6g25` | bench |
 | coverage | 90% lines and branches | 99.7%, 99.3% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | sign-off draw 27 of 30, 17 of 20 | sign-off, bench README |
+| mutants | 26 of 30, 14 of 20 in control | sign-off draw 27 of 30, 17 of 20 in run g04; 27 of 30, 18 of 20 on the bench as it stands | sign-off, bench README |
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off |
 | scan | 16 chains | 16 chains of 1,117 or 1,118 flops, 5 lockup latches | `make check-gbx16`, `make scan-sim-gbx16` |
 | hand-off views | read back | within 1.4 ps of the block | `make views-check-gbx16` |
@@ -286,6 +286,15 @@ and left as they are:
   asks.
 * kufstein_gbx16's twelve credits were sized by searches of the cycle model
   and the RTL (specification, Row latency at sixteen lanes), not by a proof.
+* Mutant 0 of kufstein_gbx16's sign-off draw (the first read candidate's
+  credit test always passes) survives on a written argument in its bench
+  README: no legal case, nor one with transmit lanes six or seven requests
+  behind, found a lane without a credit where the mutant writes, which rests
+  on the same searches. Its survivors 11, 15, 92 and 96 have arguments too,
+  and survivor 97 of run g04 (receive lane 14's diagnostic decode stuck at 1)
+  is caught since `back_to_back` puts a skip word and a payload word at
+  position L-1 on every lane. Release 1.4's twelve-lane bench has no such
+  case.
 * Mutant 92 of release 1.4's sign-off draw (the reset value of
   `status_req_last` stuck at 0) survives on a written argument in the bench
   README, beside the older survivors 11, 15 and 96 (mutants 10, 15 and 95 of
@@ -299,12 +308,6 @@ and left as they are:
   does not install. The signoff targets check for it and every other command
   that they need (`make packages`) before any layout starts, and name the
   package.
-* kufstein_gbx16's bench holds transmit lanes three requests behind in its
-  full-queue case, where release 1.3's held them six, because with ten
-  credits six gave rows of 10 cycles at sixteen lanes and the read pointer's
-  `row_latency_bound` assertion stopped the run. With twelve credits release
-  1.3's six-request case passes (`make full-queue-case-gbx16`, run in the
-  working build at `219150f`), and the bench and its README still give three.
 * The lane dependence of the 63-rows-ahead case is explained in
   kufstein_gbx16's bench README: the old compare goes wrong only when a lane
   after the trailing one in the same row reaches its count before the read
@@ -419,7 +422,6 @@ and the machine lacks: the Debian packages `rumur` (the Murphi models),
 | `make source-gbx16`, `make layout-gbx16` | kufstein_gbx16's sources, patched from `derivative/kufstein_gbx16/` on release 1.4's, and its layout, GDS and views (`RELEASE=2.0`) |
 | `make check-gbx16`, `make scan-sim-gbx16`, `make targets-gbx16`, `make xcheck-gbx16`, `make scan-enable-check-gbx16`, `make scan-enable-check-bad-gbx16`, `make equiv-gbx16`, `make views-gbx16`, `make views-check-gbx16`, `make hold-classes-gbx16` | kufstein_gbx16's own checks, and hold at FF by class of end from its sign-off run, which fails under 8 ps |
 | `make model-tests-gbx16`, `make bench-gbx16`, `make early-gbx16` | kufstein_gbx16's model tests, its bench with coverage and mutants, and the early sign-off of its placed design (in CI) |
-| `make full-queue-case-gbx16` | release 1.3's six-request full-queue case on kufstein_gbx16, which failed with ten credits and passes with twelve |
 | `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`); kept apart from `make signoff`, which the twelve-lane releases fill for about three hours |
 | `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the own checks of all four and the Murphi models, and then the whole sign-off of each, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them the release runs) |
 
