@@ -288,9 +288,10 @@ and left as they are:
   and the RTL (specification, Row latency at sixteen lanes), not by a proof.
 * Mutant 0 of kufstein_gbx16's sign-off draw (the first read candidate's
   credit test always passes) survives on a written argument in its bench
-  README: no legal case, nor one with transmit lanes six or seven requests
-  behind, found a lane without a credit where the mutant writes, which rests
-  on the same searches. Its survivors 11, 15, 92 and 96 have arguments too,
+  README: no legal case used all twelve credits of a lane in the searches,
+  and the runs that break the request rule to use them (lanes six requests
+  behind in `limits`, lane 4 seven behind in a scratch run) pass with the
+  mutant. Its survivors 11, 15, 92 and 96 have arguments too,
   and survivor 97 of run g04 (receive lane 14's diagnostic decode stuck at 1)
   is caught since `back_to_back` puts a skip word and a payload word at
   position L-1 on every lane. Release 1.4's twelve-lane bench has no such
