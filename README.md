@@ -322,8 +322,9 @@ and left as they are:
   are the cause is read from the RTL, not from the proof's log. Under load
   the step can be cut off (686 points in run s07), so each sign-off run gets
   the machine to itself; the time-out was not read from the command.
-* CI took 21 minutes in its last rehearsal (`.ci/run` in a clean clone of
-  `219150f` with an empty `HOME`, 19 steps passed), against the 20 minutes
+* CI took 23 minutes in its last rehearsal (`.ci/run` in a clean clone of
+  `9222da8` with an empty `HOME`, 19 steps passed; later commits change the
+  README only), against the 20 minutes
   it aims at, since the benches with coverage and mutants of releases 1.0
   and 1.4 and of kufstein_gbx16, the mend cases and two placements with
   early sign-off are in it.
