@@ -410,21 +410,28 @@ doc-tables: $(BUILD)/gds.done scripts/targets.tcl scripts/check_targets.py scrip
 	  --stage "detailed route" $(DOC_TABLES)/cells_5_route_before_eco.tsv --output doc/hold_buffers$(DOC_SUFFIX).rst
 	$(if $(filter 1.4,$(RELEASE)),@echo "release 1.4 keeps the pin order table of release 1.2 (doc/pin_order.rst)",python3 scripts/pin_order.py write $(BUILD)/final.def --release $(RELEASE) $(if $(DOC_SUFFIX),--design $(DESIGN)) --output doc/pin_order$(DOC_SUFFIX).rst)
 
-# whole sign-off from a clean checkout: the layouts and views of releases 1.0
-# and 1.2 side by side, the release 1.1 ECO on the 1.0 database, every
-# sign-off check of all three, their own checks and the Murphi models
-# The stock flow's makefile is not safe to run in parallel, so the layouts
-# run as jobs of their own and it is called with -j1. Sign-off runs one at a
-# time, and the own checks of each release and the models run beside it, each
-# into a log of its own. Every part runs, and any failed part fails the
-# target. The sign-off runs write their figures to runs/signoff.csv. The DEFs
-# of releases 1.0, 1.1, 1.2 and 1.3 must be those of runs s03, s05, s06 and s07.
-# signoff builds and signs off every release, and signoff-1.3 only release 1.3
-# and the release 1.2 layout that it starts from.
+# whole sign-off from a clean checkout of every configuration whose figures
+# runs/signoff.csv records: releases 1.0 to 1.4 and kufstein_gbx16. The
+# layouts and views run in two lanes side by side, release 1.0, the release
+# 1.1 ECO on its database and release 1.4 in one, and release 1.2, release
+# 1.3 on its database and kufstein_gbx16 in the other. The stock flow's
+# makefile is not safe to run in parallel, so each layout runs as a job of its
+# own and it is called with -j1. The own checks of each configuration and the
+# Murphi models run before the sign-off runs, each into a log of its own, and
+# the sign-off runs then go one at a time with the machine to themselves.
+# Every part runs, and any failed part fails the target. The sign-off runs
+# write their figures to runs/signoff.csv. The DEFs of releases 1.0 to 1.4
+# must be those of their release runs (s03, s05, s06, s07 and n02), and
+# kufstein_gbx16's that of run g04, whose figures runs/signoff.csv holds.
+# signoff-1.3, signoff-1.4 and signoff-gbx16 sign off one configuration each,
+# with the layouts that it starts from or is compared with.
 RELEASE_DEF_SHA256 := b732912cab94ae4647b0d3bf0167cd74e076a187cfdcfa8f4ed1bea2b0c1d7ce
 ECO_DEF_SHA256 := ee845fcc155f2badccd16074d244b9140490b106716a211ba17feda436263122
 RELEASE_1_2_DEF_SHA256 := 414a19846efac54b93bcbd9e068ac17b9a65f1589348f3fdfe9255b4bb5cc42c
 RELEASE_1_3_DEF_SHA256 := 4411a156902e5aa2f57513a587cd59be974d55b8eaf814fd71657b35da91fde9
+# runs n02 and g04 recorded the first 16 hexadecimal digits of these hashes
+RELEASE_1_4_DEF_SHA256_PREFIX := 6bb43ed35b46dfd8
+GBX16_DEF_SHA256_PREFIX := 048bd58cdbb16102
 SIGNOFF_OWN_CHECKS := check scan-sim targets xcheck views-check
 SIGNOFF_ECO_CHECKS := eco-check eco-scan-sim eco-targets eco-xcheck eco-views-check
 SIGNOFF_1_2_CHECKS := $(SIGNOFF_OWN_CHECKS) scan-enable-check equiv hold-compare
@@ -432,20 +439,65 @@ SIGNOFF_1_3_CHECKS := check-1.3 scan-sim-1.3 targets-1.3 xcheck-1.3 views-check-
 SIGNOFF_LOGS := build/signoff/logs
 
 # Every command and Python module that make signoff needs, checked before
-# any layout starts. The Debian package of each is named where one serves.
+# any layout starts. Where a command is missing and a Debian package serves,
+# packages installs it with apt-get (as root, or through sudo without a
+# password); a missing Python module it installs with pip for the python3 on
+# PATH, or else from its Debian package. It then checks everything again and
+# fails on whatever is still missing. PACKAGES_INSTALL=0 only lists.
 REQUIRED_COMMANDS := signoff openroad sta patch sha256sum cc:gcc rumur:rumur \
 	$(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR) $(EQUIVALENCE_TOOL)
 REQUIRED_MODULES := pytest:python3-pytest klayout.db
+PIP_MODULES := pytest
+PACKAGES_INSTALL ?= 1
 
-packages:
-	@missing=0; \
+# prints the missing commands and modules, and sets debs to the Debian
+# packages of the missing commands and pips to the missing modules that pip
+# may install
+define missing_packages
+	missing=0; debs=; pips=; \
 	for entry in $(REQUIRED_COMMANDS); do \
-	  command -v $${entry%%:*} >/dev/null 2>&1 || { echo "missing command $${entry%%:*}$$(case $$entry in *:*) echo " (Debian package $${entry#*:})";; esac)"; missing=1; }; \
+	  command -v $${entry%%:*} >/dev/null 2>&1 && continue; \
+	  missing=1; \
+	  case $$entry in \
+	    *:*) echo "missing command $${entry%%:*} (Debian package $${entry#*:})"; debs="$$debs $${entry#*:}";; \
+	    *) echo "missing command $$entry (no Debian package; see Building in the README)";; \
+	  esac; \
 	done; \
 	for entry in $(REQUIRED_MODULES); do \
-	  python3 -c "import $${entry%%:*}" 2>/dev/null || { echo "missing Python module $${entry%%:*}$$(case $$entry in *:*) echo " (Debian package $${entry#*:})";; esac)"; missing=1; }; \
+	  python3 -c "import $${entry%%:*}" 2>/dev/null && continue; \
+	  missing=1; \
+	  case $$entry in \
+	    *:*) echo "missing Python module $${entry%%:*} (Debian package $${entry#*:})";; \
+	    *) echo "missing Python module $$entry";; \
+	  esac; \
+	  case " $(PIP_MODULES) " in *" $${entry%%:*} "*) pips="$$pips $${entry%%:*}";; \
+	    *) case $$entry in *:*) debs="$$debs $${entry#*:}";; esac;; esac; \
 	done; \
-	test -f $(FLOW_HOME)/Makefile || { echo "missing the layout flow's makefile in FLOW_HOME=$(FLOW_HOME)"; missing=1; }; \
+	test -f $(FLOW_HOME)/Makefile || { echo "missing the layout flow's makefile in FLOW_HOME=$(FLOW_HOME)"; missing=1; }
+endef
+
+packages:
+	@$(missing_packages); \
+	test $$missing -eq 0 && { echo "packages: every command and module that make signoff needs is present"; exit 0; }; \
+	test "$(PACKAGES_INSTALL)" = 1 && test -n "$$debs$$pips" || exit 1; \
+	if [ "$$(id -u)" = 0 ]; then as_root=; elif sudo -n true 2>/dev/null; then as_root="sudo -n"; else as_root=none; fi; \
+	for module in $$pips; do \
+	  echo "packages: python3 -m pip install $$module"; \
+	  python3 -m pip install -q --disable-pip-version-check $$module \
+	    || { echo "packages: pip could not install $$module; adding its Debian package"; \
+	         for entry in $(REQUIRED_MODULES); do test "$${entry%%:*}" = "$$module" && debs="$$debs $${entry#*:}"; done; }; \
+	done; \
+	if [ -n "$$debs" ]; then \
+	  if [ "$$as_root" = none ] || ! command -v apt-get >/dev/null 2>&1; then \
+	    echo "packages: cannot install Debian packages here; run as root: apt-get install$$debs"; \
+	  else \
+	    echo "packages: apt-get install$$debs"; \
+	    DEBIAN_FRONTEND=noninteractive $$as_root apt-get update -qq \
+	      && DEBIAN_FRONTEND=noninteractive $$as_root apt-get install -y -qq $$debs >/dev/null \
+	      || echo "packages: apt-get install$$debs failed"; \
+	  fi; \
+	fi; \
+	$(missing_packages); \
 	test $$missing -eq 0 && echo "packages: every command and module that make signoff needs is present"
 
 layouts-1.0:
@@ -499,40 +551,69 @@ define wait_parts
 	done
 endef
 
-# The own checks and the models run first, two releases' checks at a time
-# (1.0 with 1.2, then 1.1 and 1.3, which stand on them), and each sign-off
-# run then has the machine to itself: beside other work, the proof step of
-# its rtl check can be cut off by its time-out (runs/q01.rst).
-# The layouts of releases 1.0 to 1.3 side by side, then their DEFs against the
-# release runs' and their abstracts against release 1.0's.
-release-layouts: packages
-	$(MAKE) --no-print-directory eco-source source-1.3
-	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "== layouts of releases 1.0, 1.1, 1.2 and 1.3, logs in $(SIGNOFF_LOGS)"; \
-	( $(MAKE) --no-print-directory layouts-1.0 > $(SIGNOFF_LOGS)/layouts_1_0.log 2>&1 ) & first=$$!; \
-	( $(MAKE) --no-print-directory layouts-1.3 > $(SIGNOFF_LOGS)/layouts_1_3.log 2>&1 ) & second=$$!; \
-	status=0; \
-	wait $$first || { tail -20 $(SIGNOFF_LOGS)/layouts_1_0.log; status=1; }; \
-	wait $$second || { tail -20 $(SIGNOFF_LOGS)/layouts_1_3.log; status=1; }; \
+# $(1): DEF, $(2): the first 16 hexadecimal digits of its hash, $(3): name
+define def_prefix
+	sum=$$(sha256sum $(1) | cut -c1-16); \
+	test "$$sum" = "$(2)" && echo "$(1): $$sum... as recorded" \
+	  || { echo "== $(3) DEF ($$sum...) differs from its recorded run's ($(2)...)"; status=1; }
+endef
+
+# $(1): lanes of layout targets that run side by side, the targets of a lane
+# joined by '+' and run one after another, each into a log of its own
+define layout_lanes
+	status=0; pids=; \
+	for lane in $(1); do \
+	  ( for target in $$(echo $$lane | tr '+' ' '); do \
+	      $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 \
+	        || { echo "== $$target FAILED"; tail -20 $(SIGNOFF_LOGS)/$$target.log; exit 1; }; \
+	      echo "== $$target done"; \
+	    done ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
+endef
+
+# The own checks and the models run first, two configurations' checks at a
+# time (1.0 with 1.2; 1.1 and 1.3, which stand on them; then 1.4 with
+# kufstein_gbx16), and each sign-off run then has the machine to itself:
+# beside other work, the proof step of its rtl check can be cut off by its
+# time-out (runs/q01.rst).
+# releases: the layouts of releases 1.0 to 1.4, then their DEFs against the
+# release runs' and their abstracts against release 1.0's.
+RELEASE_LANES := layouts-1.0+layout-1.4 layouts-1.3
+
+release-layouts: packages
+	$(MAKE) --no-print-directory eco-source source-1.3 source-1.4
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "== layouts of releases 1.0 to 1.4 in two lanes ($(RELEASE_LANES)), logs in $(SIGNOFF_LOGS)"; \
+	$(call layout_lanes,$(RELEASE_LANES))
+
+signoff-layouts: packages
+	$(MAKE) --no-print-directory eco-source source-1.3 source-1.4 source-gbx16
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "== layouts of releases 1.0 to 1.4 and kufstein_gbx16 in two lanes ($(RELEASE_LANES)+layout-gbx16), logs in $(SIGNOFF_LOGS)"; \
+	$(call layout_lanes,$(RELEASE_LANES)+layout-gbx16)
 
 release-defs:
 	@status=0; \
 	echo "== abstracts and release DEFs"; \
 	$(call release_abstract,$(BUILD_1_2)/views/$(BLOCK).lef,1.2); \
 	$(call release_abstract,$(R13_BUILD)/views/$(BLOCK).lef,1.3); \
+	$(call release_abstract,$(R14_BUILD)/views/$(BLOCK).lef,1.4); \
 	$(call release_def,$(BUILD_1_0)/final.def,$(RELEASE_DEF_SHA256),1.0); \
 	$(call release_def,$(ECO_BUILD)/final.def,$(ECO_DEF_SHA256),1.1); \
 	$(call release_def,$(BUILD_1_2)/final.def,$(RELEASE_1_2_DEF_SHA256),1.2); \
 	$(call release_def,$(R13_BUILD)/final.def,$(RELEASE_1_3_DEF_SHA256),1.3); \
+	$(call def_prefix,$(R14_BUILD)/final.def,$(RELEASE_1_4_DEF_SHA256_PREFIX),release 1.4); \
 	exit $$status
 
 releases: release-layouts
 	@$(MAKE) --no-print-directory release-defs
 
-signoff: release-layouts
+signoff: signoff-layouts
 	@status=0; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
+	$(call def_prefix,$(D16_BUILD)/final.def,$(GBX16_DEF_SHA256_PREFIX),kufstein_gbx16); \
 	echo "== own checks and models, logs in $(SIGNOFF_LOGS)"; \
 	( $(MAKE) --no-print-directory model > $(SIGNOFF_LOGS)/model.log 2>&1 ) & model=$$!; \
 	( $(call own_checks,checks_1_0,RELEASE=1.0,$(SIGNOFF_OWN_CHECKS)) ) & checks_1_0=$$!; \
@@ -540,15 +621,23 @@ signoff: release-layouts
 	$(call wait_parts,checks_1_0:$$checks_1_0 checks_1_2:$$checks_1_2); \
 	( $(call own_checks,checks_1_1,,$(SIGNOFF_ECO_CHECKS)) ) & checks_1_1=$$!; \
 	( $(call own_checks,checks_1_3,,$(SIGNOFF_1_3_CHECKS)) ) & checks_1_3=$$!; \
-	$(call wait_parts,checks_1_1:$$checks_1_1 checks_1_3:$$checks_1_3 model:$$model); \
+	$(call wait_parts,checks_1_1:$$checks_1_1 checks_1_3:$$checks_1_3); \
+	( $(call own_checks,checks_1_4,,$(R14_OWN_CHECKS)) ) & checks_1_4=$$!; \
+	( $(call own_checks,checks_gbx16,,$(GBX16_OWN_CHECKS)) ) & checks_gbx16=$$!; \
+	$(call wait_parts,checks_1_4:$$checks_1_4 checks_gbx16:$$checks_gbx16 model:$$model); \
 	tail -6 $(SIGNOFF_LOGS)/model.log; \
 	echo "== sign-off runs ($(SIGNOFF_FLAGS)), one at a time"; \
 	signoff run signoff/$(BLOCK).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	signoff run signoff/$(BLOCK)_$(ECO_NAME).toml $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
 	signoff run signoff/$(BLOCK)_1_2.toml $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_1_2 || status=1; \
 	signoff run signoff/$(BLOCK)_1_3.toml $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	signoff run signoff/$(BLOCK)_1_4.toml $(SIGNOFF_FLAGS) --out $(R14_SIGNOFF) || status=1; \
+	signoff run signoff/kufstein_gbx16.toml $(SIGNOFF_FLAGS) --out $(D16_SIGNOFF) || status=1; \
 	echo "== hold-compare"; $(MAKE) --no-print-directory hold-compare RELEASE=1.2 || { echo "== hold-compare FAILED"; status=1; }; \
 	$(hold_1_3); \
+	echo "== hold-classes-1.4"; $(MAKE) --no-print-directory hold-classes-1.4 || { echo "== hold-classes-1.4 FAILED"; status=1; }; \
+	echo "== hold-classes-gbx16"; $(MAKE) --no-print-directory hold-classes-gbx16 || { echo "== hold-classes-gbx16 FAILED"; status=1; }; \
+	echo "== make signoff $$( test $$status -eq 0 && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-1.3: packages
@@ -1506,7 +1595,7 @@ clean:
 
 FORCE:
 
-.PHONY: signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts signoff-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
