@@ -1289,9 +1289,15 @@ xcheck-placed: $(PLACED_NETLIST)
 # run passes with SIGNOFF PARTIAL or OPEN, which exit 0. Coverage and mutants
 # run with the bench since the RTL freeze. The layout steps place release 1.4.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := model-tests bench eco-bench bench-1.3 limits-case model-tests-1.4 bench-1.4 mend-cases \
+CI_STEPS := packages packages-bad model-tests bench eco-bench bench-1.3 limits-case model-tests-1.4 bench-1.4 mend-cases \
 	place-1.4 check-1.4 scan-enable-check-1.4 scan-enable-check-bad-1.4 equiv-1.4 early-1.4 crossings-1.4 xcheck-1.4 \
 	model-tests-gbx16 bench-gbx16 early-gbx16
+
+# make packages must fail on a command that no package gives
+packages-bad:
+	@if $(MAKE) --no-print-directory packages REQUIRED_COMMANDS=kufstein-no-such-command REQUIRED_MODULES=; then \
+	  echo "make packages passed without kufstein-no-such-command"; exit 1; \
+	else echo "make packages failed on a missing command, as it must"; fi
 
 model-tests:
 	python3 -m pytest -q model
@@ -1595,7 +1601,7 @@ clean:
 
 FORCE:
 
-.PHONY: signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts signoff-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
+.PHONY: packages-bad signoff-gbx16 layout-gbx16 model-tests-gbx16 bench-gbx16 early-gbx16 source-gbx16 packages release-layouts signoff-layouts release-defs releases layouts-1.0 layouts-1.2 layouts-1.3 signoff-1.3 all synth outline floorplan place cts check early crossings equiv xcheck xcheck-rtl xcheck-placed \
 	model-tests bench eco-bench test image clean views views-check doc-tables signoff eco eco-source eco-synth \
 	eco-patch eco-lane-lock-lost source-1.3 synth-1.3 patch-1.3 layout-1.3 limits-case bench-1.3 views-1.3 views-check-1.3 \
 	scan-sim-1.3 targets-1.3 scan-enable-check-1.3 xcheck-1.3 check-1.3 hold-compare-1.3 hold-classes-1.3 eco-scan-sim eco-targets eco-check eco-xcheck eco-views eco-views-check \
