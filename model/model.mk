@@ -19,7 +19,7 @@ model-mutants: $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.m) | rumur-present
 	sh model/murphi/check_mutants.sh $(MODEL_BUILD) $(RUMUR) "$(MURPHI_CC) $(MURPHI_CFLAGS)" $(MURPHI_THREADS)
 
 rumur-present:
-	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "rumur not found: install the Debian package rumur" >&2; exit 1; }
+	@command -v $(RUMUR) >/dev/null 2>&1 || { echo "rumur not found: install the Debian package rumur (make packages does)" >&2; exit 1; }
 
 # model variants differ only in their constants
 $(MODEL_BUILD)/alignment.m: model/murphi/alignment.m

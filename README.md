@@ -33,8 +33,15 @@ release bars (30 checks, `lock` and `record` passing). Each fault has a case tha
 fails on release 1.3 and passes on release 1.4 (`make mend-cases`, in CI).
 kufstein_gbx16, on release 1.4's sources with twelve credits a transmit
 lane, is signed off in the working build (run g04) and not released.
-`signoff/pending` is empty. The records are `runs/n01.rst`, `runs/n02.rst`
-and `runs/g04.rst`, and the release 1.4 figures below come from commit
+`signoff/pending` is empty. `make signoff` builds and signs off all six
+configurations whose figures `runs/signoff.csv` holds: from a clean clone
+of `a862662` on a new machine with an empty build folder and an empty
+`HOME` (run s10), its `make packages` installed rumur and pytest, every DEF
+came out byte for byte as in its recorded run, every own check and model
+passed, and releases 1.0 to 1.4 and kufstein_gbx16 each ended with
+**SIGNOFF PASS** (`lock` passing), with figures equal to their rows. The
+records are `runs/n01.rst`, `runs/n02.rst`, `runs/g04.rst` and
+`runs/s10.rst`, and the release 1.4 figures below come from commit
 `adb64d7` (run n02) unless another run is named.
 
 ## Releases
@@ -79,7 +86,8 @@ kufstein_gbx16). Its sources are release 1.4's with the patches in
 `derivative/kufstein_gbx16/`, and its layout is made with `RELEASE=2.0` by
 release 1.2's methods, with hold repaired to 10 ps before routing and 15 ps
 after it (`flow/config_gbx16.mk`). It will be release 2.0. `make
-signoff-gbx16` builds and signs off kufstein_gbx16 alone, and release 2.0's
+signoff-gbx16` builds and signs off kufstein_gbx16 alone, `make signoff`
+with the five twelve-lane configurations, and release 2.0's
 release run will be made by `make signoff-gbx16 SIGNOFF_FLAGS=--release`.
 
 ![routed layout of kufstein_gbx16](doc/images/kufstein_gbx16_routed.png)
@@ -95,8 +103,10 @@ bench, whose `rate_6g25` run fails with ten credits and passes with twelve
 with GDS and views. `make signoff-gbx16` in the working build (run g04)
 ended with **SIGNOFF PASS** (28 checks, `lock` passing), with hold at least
 12.8 ps at FF on every class of end in both modes, and every own check
-passed once the pin order table had been written from the new layout. It is
-not signed off as a release: no release run was made.
+passed once the pin order table had been written from the new layout.
+`make signoff` from a clean clone (run s10) rebuilt the same DEF and ended
+with **SIGNOFF PASS** again, with the same figures. It is not signed off as
+a release: no release run was made.
 
 Open: the release of kufstein_gbx16 (release 2.0 follows in its own work),
 the specification's limits do not yet carry its outline (the die area
@@ -139,7 +149,9 @@ s07; the release 1.2 figures from run s06, whose release 1.2 layout and
 sign-off figures equal those of run t02. The release 1.0 figures come from
 run s03 and those of release 1.1 from the ECO part of run s05. Runs s05, s06
 and s08 rebuilt the DEFs of releases 1.0 and 1.1 byte for byte, runs s07,
-s08, n01 and n02 that of release 1.2.
+s08, n01 and n02 that of release 1.2. Run s10 (`make signoff` in a clean
+clone of `a862662`) rebuilt all five releases' DEFs byte for byte and
+signed each off again with the same figures.
 
 | Target | Specification | Release 1.0 (s03) | Release 1.1 (s05) | Release 1.2 (s06) | Release 1.3 (s08) | Release 1.4 (n02) | Source |
 |---|---|---|---|---|---|---|---|
@@ -305,10 +317,6 @@ and left as they are:
   die's 273 windows in thirteen draws (run w01) and release 1.3's in 173 in
   six (run w02); the windows in no draw lie mostly over the SRAM row, and the
   command offers no way to choose a window.
-* The Murphi models need the Debian package `rumur`, which `make signoff`
-  does not install. The signoff targets check for it and every other command
-  that they need (`make packages`) before any layout starts, and name the
-  package.
 * The lane dependence of the 63-rows-ahead case is explained in
   kufstein_gbx16's bench README: the old compare goes wrong only when a lane
   after the trailing one in the same row reaches its count before the read
@@ -322,10 +330,10 @@ and left as they are:
   are the cause is read from the RTL, not from the proof's log. Under load
   the step can be cut off (686 points in run s07), so each sign-off run gets
   the machine to itself; the time-out was not read from the command.
-* CI took 23 minutes in its last rehearsal (`.ci/run` in a clean clone of
-  `9222da8` with an empty `HOME`, 19 steps passed; later commits change the
-  README only), against the 20 minutes
-  it aims at, since the benches with coverage and mutants of releases 1.0
+* CI took 24 minutes in its last rehearsal (`.ci/run` in a clean clone of
+  `cc39021` with an empty `HOME`, 21 steps passed, beside the layouts and
+  own checks of run s10; later commits change documents, records and the
+  text of one message), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
   and 1.4 and of kufstein_gbx16, the mend cases and two placements with
   early sign-off are in it.
 * Release 1.3's functional ECO copies 901 cells for a change of a few gates,
@@ -385,10 +393,15 @@ The layout targets build release 1.2 in `build/kufstein_gbx_1_2/`. With
 `RELEASE=1.0` release 1.0 in `build/kufstein_gbx/`, on which the release 1.1
 ECO is made in `build/kufstein_gbx_lane_lock_lost/`, and with `RELEASE=2.0`
 kufstein_gbx16 in `build/kufstein_gbx16/`.
-`make packages` lists any command or Python module that `make signoff` needs
-and the machine lacks: the Debian packages `rumur` (the Murphi models),
-`gcc`, `patch` and `python3-pytest`, the `klayout` Python module, OpenROAD's
-`openroad` and `sta`, and the tools above.
+`make packages` checks every command and Python module that `make signoff`
+needs, and installs what is missing where a package serves: the Debian
+packages `rumur` (the Murphi models) and `gcc` with apt-get (as
+root, or through `sudo` without a password), and pytest with pip for the
+`python3` on `PATH`, or else Debian's `python3-pytest`. It then checks again
+and fails, naming each one, on whatever is still missing: `patch`,
+`sha256sum`, the `klayout` Python module, OpenROAD's `openroad` and `sta`,
+the `signoff` command and the tools above are only checked. `make packages
+PACKAGES_INSTALL=0` only lists. The signoff targets and CI run it first.
 
 | Command | Result |
 |---|---|
@@ -400,7 +413,7 @@ and the machine lacks: the Debian packages `rumur` (the Murphi models),
 | `make hold-compare` | the flow's hold slack at FF, end by end, against a sign-off run's |
 | `make census` | area and power by class of cell and the hold buffers by stage and load, of a routed release |
 | `make image` | the layout pictures in `doc/images/` (needs OpenROAD's `openroad` and Python only) |
-| `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI, part of `make signoff`) |
+| `make model` | the Murphi models (needs the Debian package `rumur`, which `make packages` installs; not run in CI, part of `make signoff`) |
 | `make scan-sim`, `make targets` | the own scan shift simulation and target checks on the newest layout database |
 | `make views` | the hand-off views: GDS, netlist, SPEF, abstract LEF, SS and FF timing models of each mode and the SDC of each mode (integration notes, section Views) |
 | `make views-check` | the views read back under a wrapper netlist, with the model's port timing compared with the routed block's at SS and FF |
@@ -414,8 +427,9 @@ and the machine lacks: the Debian packages `rumur` (the Murphi models),
 | `make hold-classes-1.3`, `make hold-compare-1.3` | hold at FF by class of end from release 1.3's sign-off run, which fails under 8 ps, and the flow's hold against it |
 | `make bench-1.3`, `make limits-case` | release 1.3's model tests and bench, and the `limits` run on the release 1.1 RTL, where it must fail, and on release 1.3's, where it must pass |
 | `make signoff-1.3` | release 1.2's layout and views, release 1.3's layout and views, release 1.3's own checks and then its whole sign-off (with `--record`, or the flags in `SIGNOFF_FLAGS`); about an hour and a half |
-| `make packages` | checks that every command and Python module that `make signoff` needs is installed; `make signoff`, `make signoff-1.3`, `make signoff-1.4` and `make signoff-gbx16` run it first |
-| `make releases` | the layouts of releases 1.0 to 1.3 from a clean checkout, their DEFs against the release runs' and their abstracts against release 1.0's, without sign-off runs (about 40 minutes) |
+| `make packages` | checks that every command and Python module that `make signoff` needs is installed, installs what a package serves and checks again (`PACKAGES_INSTALL=0` only lists); `make signoff`, `make signoff-1.3`, `make signoff-1.4`, `make signoff-gbx16` and CI run it first |
+| `make packages-bad` | `make packages` with a command that no package gives, which must fail (in CI) |
+| `make releases` | the layouts of releases 1.0 to 1.4 from a clean checkout, their DEFs against the release runs' and their abstracts against release 1.0's, without sign-off runs |
 | `make source-1.4`, `make layout-1.4` | release 1.4's sources, patched from `patches/release_1_4/` on release 1.3's, and its layout, GDS and views (`RELEASE=1.4`) |
 | `make check-1.4`, `make scan-sim-1.4`, `make targets-1.4`, `make xcheck-1.4`, `make scan-enable-check-1.4`, `make scan-enable-check-bad-1.4`, `make equiv-1.4`, `make views-1.4`, `make views-check-1.4`, `make hold-classes-1.4`, `make place-1.4`, `make early-1.4`, `make crossings-1.4` | release 1.4's own checks, hold at FF by class of end from its sign-off run (fails under 8 ps), and its placement with the early sign-off and crossing checks (in CI) |
 | `make model-tests-1.4`, `make bench-1.4` | release 1.4's model tests and its bench with coverage and mutants (in CI) |
@@ -424,8 +438,8 @@ and the machine lacks: the Debian packages `rumur` (the Murphi models),
 | `make source-gbx16`, `make layout-gbx16` | kufstein_gbx16's sources, patched from `derivative/kufstein_gbx16/` on release 1.4's, and its layout, GDS and views (`RELEASE=2.0`) |
 | `make check-gbx16`, `make scan-sim-gbx16`, `make targets-gbx16`, `make xcheck-gbx16`, `make scan-enable-check-gbx16`, `make scan-enable-check-bad-gbx16`, `make equiv-gbx16`, `make views-gbx16`, `make views-check-gbx16`, `make hold-classes-gbx16` | kufstein_gbx16's own checks, and hold at FF by class of end from its sign-off run, which fails under 8 ps |
 | `make model-tests-gbx16`, `make bench-gbx16`, `make early-gbx16` | kufstein_gbx16's model tests, its bench with coverage and mutants, and the early sign-off of its placed design (in CI) |
-| `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`); kept apart from `make signoff`, which the twelve-lane releases fill for about three hours |
-| `make signoff` | releases 1.0 and 1.2 from a clean checkout to GDS and views side by side, the ECO on release 1.0 and release 1.3 on release 1.2, the own checks of all four and the Murphi models, and then the whole sign-off of each, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them the release runs) |
+| `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`) and hold by class; `make signoff` runs the same parts among the others |
+| `make signoff` | every configuration whose figures `runs/signoff.csv` holds, from a clean checkout: the layouts and views of releases 1.0 to 1.4 and kufstein_gbx16 in two lanes side by side (1.0, the 1.1 ECO on it and 1.4; 1.2, 1.3 on it and kufstein_gbx16), each DEF against its recorded run's, the own checks of all six and the Murphi models, and then the whole sign-off of each of the six, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them release runs), with hold compared and by class |
 
 The final routed database of release 1.2 is
 `build/kufstein_gbx_1_2/orfs/results/asap7/kufstein_gbx/base/6_final.odb`,
