@@ -330,10 +330,10 @@ and left as they are:
   are the cause is read from the RTL, not from the proof's log. Under load
   the step can be cut off (686 points in run s07), so each sign-off run gets
   the machine to itself; the time-out was not read from the command.
-* CI took 24 minutes in its last rehearsal (`.ci/run` in a clean clone of
-  `cc39021` with an empty `HOME`, 21 steps passed, beside the layouts and
-  own checks of run s10; later commits change documents, records and the
-  text of one message), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
+* CI took 23 minutes in its last rehearsal (`.ci/run` in a clean clone of
+  `3c8ffc7` with an empty `HOME`, on a machine without rumur and pytest,
+  which `.ci/run` and its `packages` step installed; 21 steps passed; the
+  next commit changes the README only), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
   and 1.4 and of kufstein_gbx16, the mend cases and two placements with
   early sign-off are in it.
 * Release 1.3's functional ECO copies 901 cells for a change of a few gates,
