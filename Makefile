@@ -1458,9 +1458,11 @@ census: scripts/census.tcl scripts/census.py
 
 # kufstein_gbx16: own checks
 # Each runs the generic check with RELEASE=2.0. The scan shift and four-state
-# benches are the derivative's copies, patched to its top. GBX16_OWN_CHECKS
-# need the final database.
-GBX16_OWN_CHECKS := check-gbx16 scan-sim-gbx16 targets-gbx16 views-gbx16 views-check-gbx16
+# benches are the derivative's copies, patched to its top. GBX16_OWN_CHECKS,
+# which make signoff and make signoff-gbx16 run, are those of release 1.4
+# with the views built first, and need the final database.
+GBX16_OWN_CHECKS := check-gbx16 scan-sim-gbx16 targets-gbx16 xcheck-gbx16 scan-enable-check-gbx16 \
+	scan-enable-check-bad-gbx16 equiv-gbx16 views-gbx16 views-check-gbx16
 
 check-gbx16:
 	$(MAKE) --no-print-directory check RELEASE=2.0

@@ -438,7 +438,7 @@ PACKAGES_INSTALL=0` only lists. The signoff targets and CI run it first.
 | `make source-gbx16`, `make layout-gbx16` | kufstein_gbx16's sources, patched from `derivative/kufstein_gbx16/` on release 1.4's, and its layout, GDS and views (`RELEASE=2.0`) |
 | `make check-gbx16`, `make scan-sim-gbx16`, `make targets-gbx16`, `make xcheck-gbx16`, `make scan-enable-check-gbx16`, `make scan-enable-check-bad-gbx16`, `make equiv-gbx16`, `make views-gbx16`, `make views-check-gbx16`, `make hold-classes-gbx16` | kufstein_gbx16's own checks, and hold at FF by class of end from its sign-off run, which fails under 8 ps |
 | `make model-tests-gbx16`, `make bench-gbx16`, `make early-gbx16` | kufstein_gbx16's model tests, its bench with coverage and mutants, and the early sign-off of its placed design (in CI) |
-| `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`) and hold by class; `make signoff` runs the same parts among the others |
+| `make signoff-gbx16` | kufstein_gbx16 from a clean checkout: layout and views, its own checks (those of the row above but hold by class, as release 1.4 has them) and its whole sign-off run (with `--record`, or the flags in `SIGNOFF_FLAGS`) and hold by class; `make signoff` runs the same parts among the others |
 | `make signoff` | every configuration whose figures `runs/signoff.csv` holds, from a clean checkout: the layouts and views of releases 1.0 to 1.4 and kufstein_gbx16 in two lanes side by side (1.0, the 1.1 ECO on it and 1.4; 1.2, 1.3 on it and kufstein_gbx16), each DEF against its recorded run's, the own checks of all six and the Murphi models, and then the whole sign-off of each of the six, one at a time with nothing beside it (with `--record`; `make signoff SIGNOFF_FLAGS=--release` makes them release runs), with hold compared and by class |
 
 The final routed database of release 1.2 is
