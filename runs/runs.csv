@@ -67,3 +67,4 @@ n01,2026-12-22,ddec08b,release 1.4 new layout (make layout-1.4 at ee88111) and m
 g04,2026-12-22,cd8f3dc,kufstein_gbx16 on release 1.4's sources with twelve credits: second layout (make layout-gbx16 at b1ce727) and make signoff-gbx16 in the working build,49.4,0.0,12.8,n/a,0,12688.8,74194,"SIGNOFF PASS (28 checks, lock passing); an earlier layout with post-route hold repair to 10 ps failed the hold goal at 5.96 ps; own check of the pin order failed on the first outline's table and passed once it was written again; hold by class at FF >= 12.8 ps; mutants 27/30, 17/20; see g04.rst"
 n02,2026-12-22,adb64d7,make signoff-1.4 SIGNOFF_FLAGS=--release (release 1.2 layout current and release 1.4 built from an empty build; clean clone beside the lock),4.7,0.0,15.6,n/a,0,10807.5,62970,"release run: SIGNOFF PASS (30 checks) with lock and record passing; DEF as in n01; every own check passed; hold by class at FF >= 15.6 ps; release 1.4; see n02.rst"
 s10,2026-12-23,a862662,make signoff in a clean clone beside the lock with an empty build folder and empty HOME (layouts of releases 1.0 to 1.4 and kufstein_gbx16; own checks; Murphi models; six sign-off runs with --record),,,,n/a,0,,,"make packages installed rumur and pytest; every DEF as in its recorded run; SIGNOFF PASS in all six (lock passing); every own check and model passed; figures within 0.005% of runs/signoff.csv; 2 h 35 min; see s10.rst"
+g05,2026-12-23,5dd500d,make signoff-gbx16 in a clean clone beside the lock with an empty build folder and empty HOME (kufstein_gbx16 layout and views; its nine own checks now with four-state simulation; scan-enable proof and its bad inputs; equivalence; whole sign-off with --record),49.4,0.0,12.8,n/a,0,12688.8,74194,"SIGNOFF PASS (28 checks, lock passing); DEF as in g04 and s10; all nine own checks passed (four-state simulation of RTL and placed netlist with no unknown output; scan-enable proof; 4 of 4 bad inputs failed it; equivalent); hold by class at FF >= 12.8 ps; a first start stopped at make packages on the package manager's lock held by a CI rehearsal; 44 min; see g05.rst"

@@ -123,7 +123,10 @@ Own checks, models and hold
 ---------------------------
 
 Every own check passed (logs ``checks_1_0`` to ``checks_gbx16``), and the
-Murphi models passed. ``hold-classes-1.3``, ``hold-classes-1.4`` and
+Murphi models passed. kufstein_gbx16's list in this commit held five checks
+(floorplan and pin order, scan shift, targets, views, views read back) and
+lacked its four-state simulation, scan-enable proof with bad inputs and
+equivalence check; run g05 runs all nine. ``hold-classes-1.3``, ``hold-classes-1.4`` and
 ``hold-classes-gbx16`` printed ``every class at least 8 ps at FF in both
 modes``. Hold at FF by class of end:
 

@@ -32,16 +32,18 @@ for byte, passed every own check and ended with **SIGNOFF PASS** under the
 release bars (30 checks, `lock` and `record` passing). Each fault has a case that
 fails on release 1.3 and passes on release 1.4 (`make mend-cases`, in CI).
 kufstein_gbx16, on release 1.4's sources with twelve credits a transmit
-lane, is signed off in the working build (run g04) and not released.
+lane, is signed off with all of its own checks from a clean clone (run g05)
+and not released.
 `signoff/pending` is empty. `make signoff` builds and signs off all six
 configurations whose figures `runs/signoff.csv` holds: from a clean clone
 of `a862662` on a new machine with an empty build folder and an empty
 `HOME` (run s10), its `make packages` installed rumur and pytest, every DEF
-came out byte for byte as in its recorded run, every own check and model
-passed, and releases 1.0 to 1.4 and kufstein_gbx16 each ended with
+came out byte for byte as in its recorded run, every own check of
+releases 1.0 to 1.4 and the models passed, and releases 1.0 to 1.4 and
+kufstein_gbx16 each ended with
 **SIGNOFF PASS** (`lock` passing), with figures equal to their rows. The
-records are `runs/n01.rst`, `runs/n02.rst`, `runs/g04.rst` and
-`runs/s10.rst`, and the release 1.4 figures below come from commit
+records are `runs/n01.rst`, `runs/n02.rst`, `runs/g04.rst`,
+`runs/g05.rst` and `runs/s10.rst`, and the release 1.4 figures below come from commit
 `adb64d7` (run n02) unless another run is named.
 
 ## Releases
@@ -105,8 +107,15 @@ ended with **SIGNOFF PASS** (28 checks, `lock` passing), with hold at least
 12.8 ps at FF on every class of end in both modes, and every own check
 passed once the pin order table had been written from the new layout.
 `make signoff` from a clean clone (run s10) rebuilt the same DEF and ended
-with **SIGNOFF PASS** again, with the same figures. It is not signed off as
-a release: no release run was made.
+with **SIGNOFF PASS** again, with the same figures. `make signoff-gbx16`
+from a clean clone of `5dd500d` with an empty build folder and an empty
+`HOME` (run g05) rebuilt the same DEF once more, passed all nine own
+checks (floorplan and pin order, scan shift, targets, the four-state
+simulation of the RTL and the placed netlist with no unknown output, the
+proof behind the scan-input hold exception with its four bad inputs
+failing it, equivalence, and the views read back) and ended with
+**SIGNOFF PASS** (28 checks, `lock` passing), with the same figures. It is
+not signed off as a release: no release run was made.
 
 Open: the release of kufstein_gbx16 (release 2.0 follows in its own work),
 the specification's limits do not yet carry its outline (the die area
@@ -134,9 +143,11 @@ open list below that name kufstein_gbx16.
 | DRC, LVS, router rules | no marker beyond a stock block's | pass, 0 router violations | sign-off |
 | scan | 16 chains | 16 chains of 1,117 or 1,118 flops, 5 lockup latches | `make check-gbx16`, `make scan-sim-gbx16` |
 | hand-off views | read back | within 1.4 ps of the block | `make views-check-gbx16` |
+| four-state simulation | no control output unknown after reset | none unknown, RTL and placed netlist (3,007 core and 280 register cycles; run g05) | `make xcheck-gbx16` |
 
 The figures come from the layout of commit `b1ce727` and the sign-off run
-of commit `cd8f3dc` in the same build (run g04, `runs/g04.rst`).
+of commit `cd8f3dc` in the same build (run g04, `runs/g04.rst`), and the
+four-state row from run g05 (`runs/g05.rst`), which rebuilt the same DEF.
 
 ## Targets and results
 
@@ -330,10 +341,11 @@ and left as they are:
   are the cause is read from the RTL, not from the proof's log. Under load
   the step can be cut off (686 points in run s07), so each sign-off run gets
   the machine to itself; the time-out was not read from the command.
-* CI took 23 minutes in its last rehearsal (`.ci/run` in a clean clone of
-  `3c8ffc7` with an empty `HOME`, on a machine without rumur and pytest,
-  which `.ci/run` and its `packages` step installed; 21 steps passed; the
-  next commit changes the README only), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
+* CI took 23 minutes in a rehearsal with the machine to itself (`.ci/run`
+  in a clean clone of `3c8ffc7` with an empty `HOME`, on a machine without
+  rumur and pytest, which `.ci/run` and its `packages` step installed; 21
+  steps passed) and 26 minutes in the last one (`5dd500d`, beside run g05;
+  21 passed), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
   and 1.4 and of kufstein_gbx16, the mend cases and two placements with
   early sign-off are in it.
 * Release 1.3's functional ECO copies 901 cells for a change of a few gates,
