@@ -341,11 +341,12 @@ and left as they are:
   are the cause is read from the RTL, not from the proof's log. Under load
   the step can be cut off (686 points in run s07), so each sign-off run gets
   the machine to itself; the time-out was not read from the command.
-* CI took 23 minutes in a rehearsal with the machine to itself (`.ci/run`
-  in a clean clone of `3c8ffc7` with an empty `HOME`, on a machine without
-  rumur and pytest, which `.ci/run` and its `packages` step installed; 21
-  steps passed) and 26 minutes in the last one (`5dd500d`, beside run g05;
-  21 passed), against the 20 minutes it aims at, since the benches with coverage and mutants of releases 1.0
+* CI took 21 minutes in its last rehearsal (`.ci/run` in a clean clone of
+  `9f2df70` with an empty `HOME` and the machine to itself; 21 steps
+  passed; the next commit changes the README only), 26 minutes beside run
+  g05 and 23 minutes on a machine without rumur and pytest, which `.ci/run`
+  and its `packages` step installed (`3c8ffc7`), against the 20 minutes it
+  aims at, since the benches with coverage and mutants of releases 1.0
   and 1.4 and of kufstein_gbx16, the mend cases and two placements with
   early sign-off are in it.
 * Release 1.3's functional ECO copies 901 cells for a change of a few gates,
